@@ -1,0 +1,85 @@
+# Jabbah-LOC top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+# the top's share of 3% at 1.25 times full-load power
+[limits]
+ir_drop_pct = 1.6
+
+[timing]
+max_delay_ns = 1.25
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bist"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "bist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# memory fabric channels
+[[timing.port]]
+name = "mem_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# interval link
+[[timing.port]]
+name = "ivl_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# position link
+[[timing.port]]
+name = "pos_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# register ring
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# IR analysis power of the top's own macros
+[power.macro_mw]
+fakeregfile_128x64 = 2.0
+fakeregfile_64x64 = 0.8
+
+# sustained LF steps of all four walkers per 1,000 cycles, full-load run
+[[goal]]
+figure = "bench_lf_steps_per_kcycle"
+min = 3800
