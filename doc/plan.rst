@@ -1,0 +1,677 @@
+Jabbah-LOC specification
+========================
+
+Jabbah-LOC turns suffix-array intervals into text positions. The backward-search block sends intervals of matching BWT rows.
+For every row of an interval we walk the FM-index backwards with LF steps until we reach a sampled row, fetch that row's
+suffix-array sample from HBM and add the number of steps taken. Positions leave in row order. The accelerator carries four
+engines, one beside each HBM3 stack.
+
+The engine is built in ASAP7 for 800 MHz as a top level (``jloc_top``) that holds four copies of one hardened walker
+partition (``jloc_walker``). The top receives intervals, numbers rows, fetches samples and puts positions back in order.
+Each walker keeps up to 128 walks, a 64-line cache of index buckets and its own 512-bit channel to HBM. Ports, formats and
+registers as seen from outside are specified in *Interface*, and this document refers to them by name.
+
+
+Data flow
+---------
+
+An interval arrives on the interval link and is written into the interval queue. The dispatcher pops one interval at a
+time and expands it into the rows ``row`` to ``row + count - 1``. Each row gets the next sequence number, which is also its
+reorder-buffer slot, and goes to the next walker in round-robin order that holds a walk credit. One row leaves the
+dispatcher per cycle.
+
+A walker steps one of its walks per cycle. Each step reads the 512-bit bucket that covers the walk's row from the cache.
+The rank unit returns either the next row (an LF step) or, at a marked row, the sample index. On a cache miss the walker
+requests the bucket from HBM and the walk sleeps until the fill wakes it. A finished walk sends its sample index, step
+count, query tag and sequence number to the top's sample unit. The sample unit reads the sample from HBM, adds the step count
+modulo the text length and writes the position into its reorder-buffer slot. The reorder buffer drains in sequence order
+onto the position link.
+
+As an example, take row 0x1150 with the index base at line 0x100000. Its bucket number is ``row[34:6]`` = 0x45, so it sits
+in cache line 5 (``row[11:6]``) with tag 0x1 (``row[34:12]``) at offset 16 (``row[5:0]``). A miss requests line address
+0x100045. If the symbol at offset 16 is G, the next row is the bucket's G count plus the number of G symbols at offsets 0 to
+15. Row 0x2150 shares line 5 but has tag 0x2, so the two rows compete for one line, which is the case that sets the miss
+rules below.
+
+Completion is out of order because walks take 0 to 31 steps and may miss. At most 256 rows are in flight, one per
+reorder-buffer slot, and the dispatcher issues a sequence number only when its slot is free.
+
+
+Field formats
+-------------
+
+Rows are 35 bits wide, which covers a text of 32 G rows at one byte of index per row. A bucket covers 64 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - bits
+   * - row
+     - bucket ``[34:6]``, cache line ``[11:6]``, cache tag ``[34:12]``, offset ``[5:0]``
+   * - interval (``ivl_data``)
+     - row [34:0], count [46:35], query tag [62:47], bit 63 reserved and ignored
+   * - context entry
+     - row [34:0], steps [39:35], sequence [47:40], query tag [63:48]
+   * - bucket, data SRAM 0 (``mem_rsp_data[255:0]``)
+     - symbols [127:0] (offset i at [2i+1:2i], A = 0, C = 1, G = 2, T = 3, ``$`` stored as 0), marker bits [191:128]
+       (bit 128 + i for offset i), marker rank [231:192], [255:232] zero
+   * - bucket, data SRAM 1 (``mem_rsp_data[511:256]``)
+     - counts of A, C, G and T in 40-bit fields at [39:0], [79:40], [119:80] and [159:120] of the upper half, each holding
+       C[c] plus the occurrences of c before the bucket's first row, ``$`` not counted as A, rest zero
+   * - tag entry
+     - tag [22:0], valid [23], [27:24] zero (the nearest macro is 28 bits wide)
+   * - walker request tag
+     - epoch [5], miss entry [4:0]
+   * - sample request tag
+     - epoch [29], sequence [28:21], steps [20:16], query tag [15:0]
+   * - sample word in HBM
+     - position [34:0] of a 64-bit word, rest ignored
+   * - position (``pos_data``)
+     - position [34:0], query tag [50:35], [62:51] zero, error [63]
+
+The marker rank is the number of marked rows before the bucket's first row.
+
+Step arithmetic
+~~~~~~~~~~~~~~~
+
+Let o be the walk's offset and c the symbol at o. An LF step gives ``count[c]`` plus the number of offsets below o that hold
+c. One correction applies. The ``$`` row is stored as symbol 0 and is always marked (text position 0 is always sampled), so
+no walk steps from it, but rows after it in its bucket must not count it as an A. When c is A and the ``$`` row
+(``DOLLAR_ROW``) lies in the same bucket at an offset below o, the result is one less.
+
+At a marked row the sample index is the marker rank plus the number of marker bits below o, and the walk ends with that index
+and the steps taken so far. A walk starts at step 0 on its own row, so a walk whose own row is marked ends with 0 steps.
+Samples are taken at every 32nd text position or closer, so a walk ends within 31 steps. A walk that stands at an unmarked
+row after 31 steps would need a 32nd step. It ends instead as an error completion with index 0 and 31 steps, and its
+position leaves as ``{1'b1, 12'b0, qtag, 35'b0}``.
+
+The sample unit reads the word at ``SAMPLE_BASE + index`` and forms ``sample + steps``. Because the sample is below
+``TEXT_LENGTH`` and ``steps`` is at most 31, one conditional subtraction of ``TEXT_LENGTH`` gives the position.
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - unit
+     - job
+     - storage
+   * - pin stage
+     - registers every fabric and link pin next to the pin
+     - flops
+   * - interval queue
+     - 64 intervals, returns interval credits
+     - ``u_queue``, 64x64 1R1W
+   * - dispatcher
+     - expands intervals into rows, numbers them, deals them to walkers by walk credit
+     - flops
+   * - engine control
+     - OFF, RUN and DRAIN states, shadow configuration, ``walk_enable``, reset epoch
+     - flops
+   * - sample unit
+     - one 8-slot FIFO per walker, round-robin issue on the sample channel, position add and modulo
+     - flops
+   * - reorder buffer
+     - 256 slots in two banks picked by sequence bit 0, valid bit per slot, in-order drain
+     - ``u_rob0``, ``u_rob1``, 128x64 1R1W
+   * - ring node 0
+     - engine configuration, top counters, status
+     - flops
+   * - MBIST control
+     - tests the top's three macros, collects the walkers' results
+     - flops
+
+The sample unit keeps no table of outstanding samples. The sample tag carries the sequence number, step count and query tag,
+and the fabric echoes it with the response.
+
+Error completions enter the same per-walker FIFO as sample requests, under the same credit. At the FIFO head a sample request
+goes to the sample channel and an error completion goes to the reorder-buffer write port. Sample responses take priority at
+that port because the fabric's responses are never refused. A FIFO whose head is an error completion waits there until the
+port is free.
+
+Engine states
+~~~~~~~~~~~~~
+
+The top keeps the engine state in the core domain. The ring's enable bit (``CONTROL`` bit 0) reaches the core through a
+two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - change
+     - when
+     - action
+   * - OFF to RUN
+     - synchronized enable is 1
+     - load the shadow ``TEXT_LENGTH`` and ``SAMPLE_BASE``, raise ``walk_enable``, return interval credits
+   * - RUN to DRAIN
+     - synchronized enable falls
+     - stop returning interval credits, mark the queue's write pointer
+   * - DRAIN to OFF
+     - every interval before the mark expanded, dispatcher idle, reorder buffer empty
+     - lower ``walk_enable``
+
+Intervals queued before the fall are expanded with the old configuration. Intervals written after it stay queued until the
+next RUN. A rise of the enable during DRAIN does not shorten the drain, and OFF lasts at least one cycle, so every walker
+sees ``walk_enable`` fall and rise again. At each rise a walker loads its shadow ``INDEX_BASE`` and ``DOLLAR_ROW``, sweeps
+its 64 tag lines invalid, one per cycle, and then returns its initial walk credits. While ``walk_enable`` is low the
+dispatcher's walk-credit counters are held at 0, so no row can reach a walker that still holds the old index.
+
+The drain condition works because the reorder buffer is empty only when every dispatched row has come out, which means every
+walk, fill and sample of the old configuration has finished.
+
+
+Walker partition
+----------------
+
+The walker is one pipeline around the context table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - W0
+     - the scheduler picks a walk (new walk first, then a ready walk from the 128-bit ready vector in round-robin order),
+       clears its ready bit and reads its context entry
+   * - W1
+     - the row leaves the context SRAM, and the tag SRAM and both data SRAMs are read at the line index
+   * - W2
+     - tag compare, symbol select at the offset, match and marker masks
+   * - W3
+     - the two popcounts, and on a miss the miss-entry lookup and allocate
+   * - W4
+     - the LF add or the sample-index add, step count
+   * - W5
+     - context writeback and ready bit, or a sample request and a freed slot, or a park on a miss entry
+
+A hit therefore takes six cycles from context read to writeback, which is the context table's hazard window. A walk is in the
+pipeline at most once, because its ready bit is cleared in W0 and set again only in W5, so no read of a context entry can
+meet a write of the same entry.
+
+A new walk from the dispatcher waits in a four-slot input buffer. It enters W0 directly, with its row taken from the buffer
+instead of the context SRAM, as soon as a context slot is free, and it takes priority over ready walks. Its W5 writes its
+context entry like any other step, so the context SRAM's one write port serves only the walk in W5. A walk credit stands for
+an input-buffer slot and is returned when the walk enters W0, so the dispatcher can never send more than the walker can hold.
+
+Miss handling
+~~~~~~~~~~~~~
+
+Misses are tracked in ``MSHR_ENTRIES`` miss entries. The parameter moves the walker's size most. Values from 8 to 24 are
+allowed, the default is 24 and the first synthesis may lower it (figure from run synth_walker). Entry numbers are 5 bits wide
+whatever the parameter. Each entry holds a bucket number, a state (free, pending or filled) and a count of parked walks.
+
+The W3 lookup compares the missing line index with every live entry and allocates a free one in the same cycle, so a miss in
+the next cycle to the same bucket already sees the new entry and merges. Only one entry may be live for a line index, which
+also pins the line against any other fill. A walk that misses in W3 takes exactly one of these paths:
+
+- No live entry for its line and a free entry exists. It allocates the entry, queues the request and parks on the entry.
+- No live entry for its line and no free entry. It goes back to ready and tries again later.
+- A pending entry for its line, whatever that entry's bucket. It parks on the entry and records the entry number in its slot.
+- A filled entry for its line. It goes back to ready and tries again later, and it neither parks nor counts toward the pin.
+
+An allocated entry's request leaves on the memory channel when the walker holds a request credit. The walker never has more
+requests outstanding than entries.
+
+A fill arrives with its entry number and passes through two registers at the walker edge. The scheduler leaves W0 empty in
+each cycle in which the first register holds a fill, so W1 is empty in the next cycle and the second register always finds
+the SRAMs free. That cycle is the fill cycle. In it the fill writes both data SRAMs and the tag SRAM, marks every walk parked
+on the entry ready and sets the entry to filled. The entry stays live until every walk parked before the fill has replayed,
+and is then freed. Back-to-back fills are therefore never lost, and a walk of another bucket that was parked on the entry
+misses again, meets a filled entry and retries until the entry is free, when it allocates its own.
+
+The park decision is taken in W3 but written in W5, so W5 checks the entry again. A walk whose entry became filled between
+its lookup and W5, W5 included, goes back to ready instead of parking. This closes the window in which a walk could park on
+an entry that will never be filled again.
+
+A response is dropped and counted when its entry is not pending, when its epoch bit is not the current epoch, or when it
+arrives in the quiet window after a core reset.
+
+The tag SRAM is swept invalid, one line a cycle, after every core reset and at every rise of ``walk_enable``. The walker
+returns no walk credit until the sweep ends, so a new index can never hit on an old index's buckets and no valid bit is
+unknown after reset.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The miss, merge, fill and replay rules are the walker's own protocol, so they are model-checked at the smallest size at which
+requests collide. The pipeline model holds one miss entry, one line, two buckets and three walks, advances W0 to W5 cycle by
+cycle with a response free to arrive in any cycle, and has only the stall (W0 left empty for a fill) and the bypass (a new
+walk's row from the buffer) stated above. The message model covers requests, responses, credits and the epoch across a core
+reset. Both check that every walk finishes, that no walk finishes with another bucket's data and that nothing deadlocks.
+What they leave out and the counterexamples they produced are recorded with their runs (figure from run model_pipeline),
+(figure from run model_messages).
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 22 14 14 22
+
+   * - level
+     - use
+     - macro
+     - instance
+     - size (um)
+     - IR power
+   * - top
+     - interval queue
+     - fakeregfile_64x64
+     - ``u_queue``
+     - 8.36 x 28.0
+     - 0.8 mW
+   * - top
+     - reorder buffer
+     - fakeregfile_128x64
+     - ``u_rob0``, ``u_rob1``
+     - 8.36 x 33.6
+     - 2.0 mW each
+   * - walker
+     - context table
+     - fakeregfile_128x64
+     - ``u_context``
+     - 8.36 x 33.6
+     - 2.0 mW
+   * - walker
+     - cache data
+     - fakeram7_64x256
+     - ``u_data0``, ``u_data1``
+     - 33.25 x 46.8
+     - 2.0 mW each
+   * - walker
+     - cache tags
+     - fakeram7_64x28
+     - ``u_tag``
+     - 14.63 x 6.0
+     - 0.8 mW
+
+That is 3 + 4 x 4 = 19 macros. The kit ships no usable simulation model for them, so we write our own. Each sits behind a
+wrapper that holds its own March C- engine and multiplexer and keeps its enables low in every cycle in which nobody uses it.
+In the register files a read and a write of one address in the same cycle return the old data, and no function relies on
+anything else. The two RAMs have one port, so a read and a write never share a cycle. Read data
+appears in the cycle after the enable. All four macros have their pins on one edge (the west edge in R0, on M4).
+
+The macros have typical timing views only (218 ps clock to output, 50 ps setup and hold), so their paths carry a 10% derate
+and every figure that rests on them is an estimate.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 1.25 ns
+     - west edge, HBM3 at 6.4 Gb/s divided by eight
+   * - ``ring_clk``
+     - 10 ns
+     - west edge, asynchronous to ``core_clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - mode
+     - settings
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``mbist_en`` = 0
+     - 1.25 ns and 10 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both at 10 ns
+   * - ``bist``
+     - ``mbist_en`` = 1 from reset, ``scan_en`` = 0, ``test_mode`` = 0
+     - 1.25 ns and 10 ns
+
+Each clock has its own reset, ``core_rst_n`` and ``ring_rst_n``. Each is asserted asynchronously and released through a
+two-flop reset synchronizer in the top, the only flops with an asynchronous reset. The walkers receive both resets already
+synchronized and add one register stage of their own. All other logic resets synchronously, so the clock must reach it during
+reset. The walker's root clock gate is therefore open while it is busy (live walks, a pending fill or a queued input), while
+the core reset is asserted and for 16 cycles after it, while ``mbist_en`` is high, while a counter snapshot is pending,
+during the tag sweep and during the quiet window. ``test_mode`` drives the gate's test enable.
+
+What a reset of each domain alone does at the ports, the reset epoch, the quiet window and the credit restart are specified
+in *Interface*. The reasons behind them are the hazards of the design review: responses that the fabric delivers after a core
+reset, partners that leave reset some cycles apart, and an engine that must not change its index under live walks.
+
+Crossings are few. The configuration registers are static while the engine is enabled, and the core copies them into shadow
+registers at each RUN entry. The enable, the status bits and the counter snapshot handshake use two-flop synchronizers, and
+the snapshot data is qualified by that handshake.
+
+
+Floorplan and clocking
+----------------------
+
+Outline
+~~~~~~~
+
+The top outline is 552 by 184 um, 3:1 with the long side south. The four walkers, 118 by 102 um each, stand in a row along
+the north edge with 12 um channels between them. The 22 um left at each end forms an end column over the full height.
+
+.. code-block:: text
+
+   22 + 4 x 118 + 3 x 12 + 22 = 552 um
+   184 - 102 = 82 um of band below the walkers
+
+The band holds the pin stage along the south edge and the top logic. The three top macros stand upright in the end columns,
+the interval queue in the west and both reorder-buffer banks in the east, so no macro lies under the middle of the band.
+FinFET macros may take only the orientations R0, R180, MX and MY, so turning them on their side is not an option.
+Coordinates, orientations and pin orders are in *Floorplan*.
+
+Band tracks and cut counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band's height comes from its worst vertical cut. The return channels are interleaved byte by byte over the whole south
+edge, so at the middle of the die half of every walker's 512 return bits cross. The dispatcher and sample unit sit below the
+gap between walkers 1 and 2, so the walk and sample buses of two walkers cross too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - wires across the middle cut
+     - per walker
+     - total
+   * - return data (half of 512, four walkers)
+     - 256
+     - 1,024
+   * - walk bus (valid, row, query tag, sequence, credit, ``walk_enable``, ``epoch``), two walkers
+     - 63
+     - 126
+   * - sample bus (valid, index, steps, query tag, sequence, error, credit), two walkers
+     - 67
+     - 134
+   * - request channel (valid, address, tag, credit), two walkers at most
+     - 38
+     - 76
+   * - ring return (valid and 48 data bits)
+     -
+     - 49
+   * - scan chains, MBIST and resets of two walkers
+     - 21
+     - 42
+   * - total
+     -
+     - about 1,450
+
+M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.4 horizontal tracks per um of band height. We plan to use half of
+them for long buses and leave the rest to local routing, the pin stage and the power straps. The middle cut then needs
+
+.. code-block:: text
+
+   1,450 / (0.5 x 36.4) = 80 um
+
+against 82 um of band, which leaves little room. The request channels cross only where the fabric's pin order puts them on
+the far side of the middle, and without them the cut needs 76 um. The band height is therefore set from the first global
+route's congestion map across the middle, and the die height follows it (figure from run top_groute).
+
+The end columns carry few wires. A cut through the west column at x = 12 um crosses about 45 return bits, the 49 ring wires
+and the 96 scan wires, about 200 in all. There the queue blocks M1 to M4 over 28 um of height, and the column's 184 um still
+holds over 5,000 free M4 and M6 tracks. The reorder-buffer banks in the east column see even fewer wires.
+
+Pins
+~~~~
+
+The top's south edge carries every wide interface in the fabric's pin order.
+
+.. code-block:: text
+
+   4 x (38 request + 519 response) + 160 sample + 66 interval + 66 position = 2,520 pins
+   552 um / 2,520 = 0.22 um a pin
+
+The south pins are on M5 (48 nm) and M7 (64 nm), the vertical layers, so fewer than one M5 track in four is used. The west
+edge carries the clocks, resets, ring and test pins, 203 in all over 184 um.
+
+The walker's south edge carries every top-facing pin, about 710 over 118 um, on M5. Its ring enters on the west edge and
+leaves on the east edge on M4 and M6.
+
+Walker area
+~~~~~~~~~~~
+
+The walker outline is 118 by 102 um = 12,036 um2. Its macros take 2 x 1,556 + 281 + 88 = 3,481 um2. At the specification's
+53% utilization, counted as cells, taps and macros over the core,
+
+.. code-block:: text
+
+   0.53 x 12,036 = 6,379 um2, of which 6,379 - 3,481 = 2,898 um2 are cells and taps
+
+For 24,000 cells that is an average of 0.12 um2 a cell. A DFFHQNx1 flop is 0.29 um2 in the kit, so the average holds only
+while most cells are small logic gates. The measured cell area comes from synthesis (figure from run synth_walker), and the
+outline is adjusted before RTL freeze if the 53% is missed by more than the taps can absorb.
+
+Clocking
+~~~~~~~~
+
+Both clocks enter on the west edge. The core clock runs as a trunk along the band to the four walkers' clock pins, which sit
+in the middle of each walker's south edge, and to the pin stage, whose registers are spread along the whole south edge. The
+top's tree is balanced to the walkers' insertion delay as their timing views give it, so a top register and a walker edge
+register on one path see the same clock edge within the sign-off skew bound. The ring clock also runs along the band and
+reaches each walker's west edge through the channel beside it. It is balanced with much less care, because every ring path
+has 10 ns. Each walker has its own root clock gate next to its clock pin.
+
+
+Power grid and IR split
+-----------------------
+
+Bumps sit on a 50 um grid over the whole block, VDD and VSS on alternate sites, about 22 of each over 552 by 184 um. The
+top's grid is a mesh on M8 and M9 fed from the bumps, with M7 straps down to the walkers' M6 supply pins. The band has only
+sparse M5 and M6 straps, so that most M4 and M6 tracks stay free for the buses. The walker's grid has M1 and M2 rails and M5
+and M6 straps, with its supply pins on M6.
+
+The specification allows a static drop of 3% per rail at 1.25 times full-load power. Static drop scales with current, so at
+the full-load workload itself the allowance is
+
+.. code-block:: text
+
+   3% / 1.25 = 2.4%, split as 1.6% for the top and 0.8% for the walker
+
+The top gets the larger share because its mesh carries every walker's current from the bumps to the M7 straps, while the
+walker's current reaches an M6 supply pin within one strap pitch. Each 64x256 or 128x64 macro draws 2.0 mW in the analysis
+and each smaller one 0.8 mW, which is 6.8 mW per walker and 4.8 mW at the top. The standard-cell power comes from the
+full-load workload (figure from run power_full), and the drops from the analysis of each level (figure from run ir_walker),
+(figure from run ir_top).
+
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. Uncertainty is 35 ps for setup and 8 ps for hold.
+Inside the top the budget of a port is what is left of the period after the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - path
+     - period
+     - outside
+     - inside
+   * - fabric inputs (``mem_`` in)
+     - 1.25 ns
+     - 0.50 ns
+     - 0.715 ns
+   * - fabric outputs (``mem_`` out)
+     - 1.25 ns
+     - 0.55 ns
+     - 0.665 ns
+   * - interval and position links (``ivl_``, ``pos_``)
+     - 1.25 ns
+     - 0.65 ns
+     - 0.565 ns
+   * - ring (``ring_in_``, ``ring_out_``)
+     - 10 ns
+     - 4.0 ns
+     - 5.965 ns
+   * - crossings and asynchronous inputs
+     - 
+     - 
+     - 1.25 ns at most
+
+Every top port has its register next to its pin, so each inside budget holds a buffer and a flop, not logic.
+
+Top to walker
+~~~~~~~~~~~~~
+
+Every path between the top and a walker runs from a register to a register in one cycle. The longest is a return byte from
+the far end of the south edge to the far walker. Counted pin to pin with the band's vertical run, byte 0 of walker 3 and byte
+63 of walker 0 each travel about 410 um along the band and 82 um up, about 490 um of Manhattan wire. A repeated route of 460
+um costs 350 to 430 ps at SS, which is 0.76 to 0.93 ps per um, so these two bytes take about 370 to 460 ps. The walker's own
+port budgets are derived from these paths in *Walker port budgets*.
+
+Paths to the end columns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top macros sit up to 300 um from the units in the middle. A reorder-buffer read costs 218 ps plus the 10% derate, then
+about 300 um of wire to the position pin register.
+
+.. code-block:: text
+
+   240 + 280 + 30 setup + 35 uncertainty = 585 ps of 1,250
+
+The write side and the interval queue's paths are shorter, so every path to an end-column macro fits one cycle with its
+register in the middle.
+
+Fixed timings
+~~~~~~~~~~~~~
+
+The W3 miss-entry lookup and allocate take one cycle, so back-to-back misses to one bucket merge. A hit runs from context
+read to writeback in six cycles. The clock-gate enables near each walker's root and the SRAM enables land on these paths, so
+both come from registers and never straight from a port.
+
+Reorder-buffer round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 256 slots, one position per cycle needs every slot to come back within 256 cycles. A walk of zero steps passes about 18
+register stages outside the fabric: dispatch, the walker edge, W0 to W5, the sample output and FIFO, the issue and pin
+registers, the response pin register, the add, the reorder-buffer write and read, and the position pin register.
+
+.. code-block:: text
+
+   256 - 18 = about 238 cycles for the fabric's sample round trip
+
+Longer walks lower the position rate through the step rate instead. A walk of S steps makes S + 1 passes through the
+pipeline, and each walker makes one pass per cycle, so four walkers at full load deliver 4 / (S + 1) positions per cycle.
+The testbench's memory model states its latency against these figures (figure from run bench_full_load).
+
+Credit counts
+~~~~~~~~~~~~~
+
+A credit loop of L cycles sustains one transfer per cycle when it has at least L credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 50 20
+
+   * - credit
+     - count
+     - loop
+     - rate it covers
+   * - interval
+     - 64
+     - pin registers both ways and the sender's own delay
+     - one interval per cycle for a loop of up to 64 cycles
+   * - walk
+     - 4
+     - dispatch, walker edge, buffer, W0, credit output, top input, counter, about 6 cycles
+     - 0.67 rows per cycle to one walker, against 0.25 when four share the dispatcher
+   * - sample FIFO
+     - 8
+     - sample output, top input, FIFO, issue, credit output, walker edge, counter, about 6 cycles
+     - more than one walk per cycle from one walker, above the sample channel's rate
+   * - walker request
+     - up to 32
+     - fabric
+     - every miss entry outstanding at once
+   * - sample request and position
+     - up to 64 each
+     - fabric and position sink
+     - one sample and one position per cycle for a loop of up to 64 cycles
+
+Miss throughput
+~~~~~~~~~~~~~~~
+
+A walker with E miss entries and a memory round trip of R cycles sustains E / R misses per cycle. With 24 entries and a round
+trip of 200 cycles that is 0.12 misses per cycle, so a walker that misses more often than one step in eight is bound by
+memory. Full load is defined with every walk hitting, so this bound does not limit the full-load figure.
+
+
+Size
+----
+
+The estimates are 24,000 cells per walker and 17,000 at the top, 113,000 placed in all (figure from run synth_walker),
+(figure from run synth_top). Signals stay on M1 to M6 in the walker and M1 to M7 at the top, and M8 and M9 carry power only.
+SLVT cells are used only where timing needs them, at most 35% of all cells.
+
+
+Clock gating and power
+----------------------
+
+Each walker's root gate is enabled by a registered busy signal and held open for the cases listed above. The registers that
+catch a new walk, a fill or a credit sit before that gate and are gated by their own valid. Synthesis adds gates on every
+enabled register bank, and the top's pin registers are gated per channel by their valid. We aim for at least 90% of flops
+behind a gate. Idle power is then the ungated tree, the ring and leakage, within 15% of full load, and one busy walker stays
+within 45% (figure from run power_idle), (figure from run power_one_walker). An idle macro sees no enable activity.
+
+
+Test
+----
+
+Scan chains never mix clocks. The top has 16 chains and each walker 8 (7 on ``core_clk``, 1 on ``ring_clk``), at most 500
+flops each, stitched by location after the first placement. ASAP7's scan flop has no asynchronous reset, so only the reset
+synchronizers stay off the chains. In ``shift`` mode ``test_mode`` holds the clock gates open and the SRAM enables low.
+
+With ``mbist_en`` held from reset, every wrapper runs March C- at speed on its macro, all 19 in parallel. March C- takes 10
+operations per word, so the 128-word macros set the time at about 1,300 core cycles (figure from run bist).
+
+The self-checking testbench covers the following runs, each checked against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - run
+     - what it shows
+   * - sustained full load
+     - LF steps per walker per cycle, positions out equal to rows in, the activity for power
+   * - one walker busy, idle
+     - the power workloads
+   * - rows 0x1150 and 0x2150 in one walker
+     - two buckets on one line finish
+   * - same-bucket miss at every cycle from fill - 4 to fill + 1
+     - the W5 recheck
+   * - fills for one walker in consecutive cycles
+     - both edge registers
+   * - 32-row unmarked chain in all four walkers with sample responses every cycle
+     - error completions in order
+   * - two indices at different bases
+     - the sweep at each enable rise
+   * - enable toggled during DRAIN
+     - the drain is not shortened
+   * - each reset alone in mid-traffic, then an access in the first cycle after it ends
+     - the reset rules of *Interface*
+   * - old responses delivered after a core reset, twice in a row
+     - the epoch and the quiet window
+   * - partners released up to 8 cycles apart
+     - the credit restart
+   * - ring read of an idle walker's counters, and of any counter during a core reset
+     - the snapshot and the reset flag
+   * - ``bist`` with no traffic, with and without an injected macro fault
+     - ``mbist_done`` and ``mbist_fail``
+
+A four-state simulation from reset checks that no control output is unknown after reset, and a scan shift simulation runs
+through every chain of the final netlists.
