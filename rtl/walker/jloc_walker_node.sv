@@ -1,0 +1,225 @@
+// Register ring node of a walker: configuration, status and event counters.
+// The configuration registers live in the ring domain and are copied by the walker
+// when walk_enable rises. Counters run in the core domain, and a write to SNAPSHOT
+// copies them into snapshot registers through a toggle handshake, after which the
+// ring reads the snapshot registers directly until the next request.
+module jloc_walker_node
+  import jloc_pkg::*;
+(
+  input  logic              ring_clk,
+  input  logic              ring_rst_n,
+  input  logic              core_clk,
+  input  logic              core_free_clk,
+  input  logic              core_rst_n,
+  input  logic              ring_in_valid,
+  input  logic [RING_W-1:0] ring_in_data,
+  output logic              ring_out_valid,
+  output logic [RING_W-1:0] ring_out_data,
+  input  logic [8:0]        count_events,
+  input  logic [4:0]        core_status,
+  output logic              snapshot_pending,
+  output logic [29:0]       index_base,
+  output logic [ROW_W-1:0]  dollar_row
+);
+
+  localparam int COUNTERS = 9;
+
+  localparam logic [7:0] ADDR_STATUS = 8'h01;
+  localparam logic [7:0] ADDR_INDEX_BASE = 8'h08;
+  localparam logic [7:0] ADDR_DOLLAR_LO = 8'h09;
+  localparam logic [7:0] ADDR_DOLLAR_HI = 8'h0A;
+  localparam logic [7:0] ADDR_SNAPSHOT = 8'h0F;
+  localparam logic [7:0] ADDR_COUNTERS = 8'h10;
+
+  // ring input register
+  logic              frame_valid;
+  logic [RING_W-1:0] frame_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      frame_valid <= 1'b0;
+      frame_data <= '0;
+    end else begin
+      frame_valid <= ring_in_valid;
+      if (ring_in_valid) begin
+        frame_data <= ring_in_data;
+      end
+    end
+  end
+
+  // frame decode and output register
+  logic        access_write;
+  logic [7:0]  access_address;
+  logic [31:0] access_data;
+  logic [31:0] read_data;
+  logic        core_in_reset;
+
+  jloc_ring_stage u_stage (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .in_valid       (frame_valid),
+    .in_data        (frame_data),
+    .access_write   (access_write),
+    .access_address (access_address),
+    .access_data    (access_data),
+    .read_data      (read_data),
+    .reset_flag     (core_in_reset),
+    .out_valid      (ring_out_valid),
+    .out_data       (ring_out_data)
+  );
+
+  // configuration registers
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      index_base <= '0;
+      dollar_row <= '0;
+    end else if (access_write) begin
+      if (access_address == ADDR_INDEX_BASE) begin
+        index_base <= access_data[29:0];
+      end
+      if (access_address == ADDR_DOLLAR_LO) begin
+        dollar_row[31:0] <= access_data;
+      end
+      if (access_address == ADDR_DOLLAR_HI) begin
+        dollar_row[ROW_W-1:32] <= access_data[ROW_W-33:0];
+      end
+    end
+  end
+
+  // snapshot request, ring side
+  logic snapshot_request;
+  logic snapshot_ack;
+  logic snapshot_ack_ring;
+  logic snapshot_ready;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      snapshot_request <= 1'b0;
+    end else if (access_write && access_address == ADDR_SNAPSHOT) begin
+      snapshot_request <= ~snapshot_request;
+    end
+  end
+
+  jloc_sync u_ack_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (snapshot_ack),
+    .q     (snapshot_ack_ring)
+  );
+
+  assign snapshot_ready = snapshot_ack_ring == snapshot_request;
+
+  // core status, registered in the core domain and synchronized
+  logic [4:0] status_core;
+  logic [4:0] status_ring;
+
+  always_ff @(posedge core_free_clk) begin
+    if (!core_rst_n) begin
+      status_core <= 5'b00001;
+    end else begin
+      status_core <= core_status;
+    end
+  end
+
+  jloc_sync #(
+    .WIDTH (5)
+  ) u_status_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     (status_core),
+    .q     (status_ring)
+  );
+
+  assign core_in_reset = status_ring[0];
+
+  // snapshot request, core side
+  logic snapshot_request_core;
+  logic snapshot_take;
+
+  jloc_sync u_request_sync (
+    .clk   (core_free_clk),
+    .rst_n (core_rst_n),
+    .d     (snapshot_request),
+    .q     (snapshot_request_core)
+  );
+
+  assign snapshot_take = snapshot_request_core != snapshot_ack;
+
+  always_ff @(posedge core_free_clk) begin
+    if (!core_rst_n) begin
+      snapshot_pending <= 1'b0;
+    end else begin
+      snapshot_pending <= snapshot_take;
+    end
+  end
+
+  // event counters and their snapshot
+  logic [31:0] counter [COUNTERS];
+  logic [31:0] snapshot [COUNTERS];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      snapshot_ack <= 1'b0;
+    end else if (snapshot_take) begin
+      snapshot_ack <= ~snapshot_ack;
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        counter[i] <= '0;
+      end else if (count_events[i]) begin
+        counter[i] <= counter[i] + 32'd1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        snapshot[i] <= '0;
+      end else if (snapshot_take) begin
+        snapshot[i] <= counter[i];
+      end
+    end
+  end
+
+  // register read
+  logic [3:0]  counter_index;
+  logic        counter_read;
+  logic [31:0] counter_value;
+
+  assign counter_index = access_address[3:0];
+  assign counter_read = (access_address[7:4] == ADDR_COUNTERS[7:4]) & (counter_index < 4'(COUNTERS));
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_index == 4'(i)) begin
+        counter_value = snapshot[i];
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = '0;
+    case (access_address)
+      ADDR_STATUS: begin
+        read_data = {26'd0, snapshot_ready, status_ring[4:1], core_in_reset};
+      end
+      ADDR_INDEX_BASE: begin
+        read_data = {2'd0, index_base};
+      end
+      ADDR_DOLLAR_LO: begin
+        read_data = dollar_row[31:0];
+      end
+      ADDR_DOLLAR_HI: begin
+        read_data = {29'd0, dollar_row[ROW_W-1:32]};
+      end
+      default: begin
+        if (counter_read && snapshot_ready && !core_in_reset) begin
+          read_data = counter_value;
+        end
+      end
+    endcase
+  end
+
+endmodule
