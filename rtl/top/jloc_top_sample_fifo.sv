@@ -1,0 +1,68 @@
+// Eight-slot request FIFO for one walker's finished walks, with the credit return to that walker
+module jloc_top_sample_fifo
+  import jloc_pkg::*;
+#(
+  parameter int WIDTH = 65
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             credit_wait_done,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_entry,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  output logic             credit
+);
+
+  localparam int SLOTS = SAMPLE_FIFO_SLOTS;
+  localparam int POINTER_W = $clog2(SLOTS) + 1;
+
+  logic [SLOTS-1:0][WIDTH-1:0] slots;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] credits_owed;
+  logic give_credit;
+
+  // slots
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (push && (write_pointer[POINTER_W-2:0] == (POINTER_W-1)'(i))) begin
+        slots[i] <= push_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_W'(push);
+      read_pointer <= read_pointer + POINTER_W'(pop);
+    end
+  end
+
+  assign head_valid = (write_pointer != read_pointer);
+  assign head = slots[read_pointer[POINTER_W-2:0]];
+
+  // credits back to the walker
+  assign give_credit = (credits_owed != '0) && credit_wait_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= POINTER_W'(SLOTS);
+    end else begin
+      credits_owed <= credits_owed + POINTER_W'(pop) - POINTER_W'(give_credit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= give_credit;
+    end
+  end
+
+endmodule
