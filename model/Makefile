@@ -1,6 +1,6 @@
 # Reference model checks and protocol models
 
-BUILD ?= /var/cache/jloc-work/model
+BUILD ?= $(abspath ../build/model)
 PYTHON ?= python3
 RUMUR ?= rumur
 RUMUR_FLAGS = --quiet --deadlock-detection off --threads 4
