@@ -141,7 +141,7 @@ The west edge holds 203 pins on M4 and M6.
    * - y
      - pins
    * - 2 to 34
-     - ``scan_in[47:0]``, ``scan_out[47:0]``
+     - ``scan_in[79:0]``, ``scan_out[79:0]``
    * - 36 to 48
      - ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``scan_en``, ``test_mode``, ``core_rst_n``, ``core_clk``, ``ring_clk``,
        ``ring_rst_n``

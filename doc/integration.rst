@@ -129,7 +129,7 @@ Modes
      - normal operation
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
-     - scan shift through 48 chains of at most 500 flops (figure from run scan_chains)
+     - scan shift through 80 chains of at most 500 flops (figure from run scan_chains)
    * - ``bist``
      - ``mbist_en`` = 1 from before the reset release, ``scan_en`` = 0, ``test_mode`` = 0
      - March C- on all 19 macros at speed, result on ``mbist_done`` and ``mbist_fail`` and in ``STATUS`` bits 3 and 4

@@ -118,12 +118,12 @@ All ports are on ``core_clk`` unless the table says otherwise.
      - scan shift enable, test mode (clock gates open, SRAM enables low)
    * - ``scan_in``
      - in
-     - 48
+     - 80
      - west
-     - chains 0 to 15 the top's own, chains 16 + 8k to 23 + 8k walker k's
+     - chains 0 to 15 the top's own, chains 16 + 16k to 31 + 16k walker k's
    * - ``scan_out``
      - out
-     - 48
+     - 80
      - west
      - numbered as ``scan_in``
    * - ``mbist_en``
@@ -366,8 +366,8 @@ All ports are on ``core_clk`` unless the table says otherwise. The ring ports ar
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
-     - chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``
+     - 16
+     - chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
    * - ``mbist_en``
      - in
      - 1

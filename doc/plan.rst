@@ -631,8 +631,9 @@ within 45% (figure from run power_idle), (figure from run power_one_walker). An 
 Test
 ----
 
-Scan chains never mix clocks. The top has 16 chains and each walker 8 (7 on ``core_clk``, 1 on ``ring_clk``), at most 500
-flops each, stitched by location after the first placement. ASAP7's scan flop has no asynchronous reset, so only the reset
+Scan chains never mix clocks. The top has 16 chains and each walker 16 (15 on ``core_clk``, 1 on ``ring_clk``), at most 500
+flops each, stitched by location after the first placement. A walker holds about 5,100 core flops, so it needs at least 11
+core chains. ASAP7's scan flop has no asynchronous reset, so only the reset
 synchronizers stay off the chains. In ``shift`` mode ``test_mode`` holds the clock gates open and the SRAM enables low.
 
 With ``mbist_en`` held from reset, every wrapper runs March C- at speed on its macro, all 19 in parallel. March C- takes 10

@@ -21,7 +21,7 @@ package jloc_pkg;
   localparam int CONTEXTS = 128;
   localparam int SLOT_W = 7;
   localparam int INPUT_SLOTS = 4;
-  localparam int SCAN_CHAINS = 8;
+  localparam int SCAN_CHAINS = 16;
 
   // top sizes
   localparam int QUEUE_ENTRIES = 64;

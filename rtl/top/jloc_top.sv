@@ -14,8 +14,8 @@ module jloc_top
   output logic [RING_W-1:0]        ring_out_data,
   input  logic                     scan_en,
   input  logic                     test_mode,
-  input  logic [47:0]              scan_in,
-  output logic [47:0]              scan_out,
+  input  logic [79:0]              scan_in,
+  output logic [79:0]              scan_out,
   input  logic                     mbist_en,
   output logic                     mbist_done,
   output logic                     mbist_fail,
@@ -166,7 +166,7 @@ module jloc_top
   logic [WALKERS-1:0][SEQ_W-1:0] smp_seq;
   logic [WALKERS-1:0] smp_err;
   logic [WALKERS-1:0] smp_credit;
-  logic [WALKERS-1:0][7:0] walker_scan_out;
+  logic [WALKERS-1:0][SCAN_CHAINS-1:0] walker_scan_out;
   logic [WALKERS-1:0] walker_mbist_done;
   logic [WALKERS-1:0] walker_mbist_fail;
 
