@@ -1,0 +1,53 @@
+# Top-level layout settings, by stage
+
+# outline
+# The die is the walker row over a band of about 84 um, whose height the first global route
+# checks across the middle cut.
+set die_area {0 0 588.8 196.3}
+set core_margin 1.08
+set site_name asap7sc7p5t
+# Macro origins fall on the 0.048 um pitch of M4 and M5, so that the blocks' pins sit on the top's tracks.
+set placement_grid 0.048
+
+# walker row along the north edge
+set walker_master jloc_walker
+set walker_channel 12.0
+set walker_halo 2.0
+
+# top macros by wrapper, upright in the end columns of the band
+set macro_halo 2.0
+set macro_edge_space 6.0
+set macro_gap 4.32
+set macro_columns {
+    u_queue west MY
+    u_rob0  east R0
+    u_rob1  east R0
+}
+
+# pins
+set south_pin_layer M5
+set west_pin_layer M4
+set pin_depth 0.4
+
+# power grid
+set rail_width 0.018
+set band_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 50.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set asynchronous_inputs {core_rst_n ring_rst_n}
+set place_density 0.58
+set scan_chain_count 16
+set scan_chain_length 500
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+# The middle-cut report leaves out the band's edge rows, whose tracks serve the pins and the walkers' halo.
+set band_cut_margin 2.0

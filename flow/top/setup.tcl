@@ -1,0 +1,42 @@
+# Session set-up of the top: the shared set-up, the walker's abstract and the layout settings
+
+set here [file dirname [info script]]
+source [file join $here .. lib setup.tcl]
+source [file join $here .. lib scan.tcl]
+source [file join $here .. lib checks.tcl]
+source [file join $here settings.tcl]
+
+read_lef [setting WALKER_LEF]
+foreach {corner variable} {slow WALKER_LIB_SLOW fast WALKER_LIB_FAST} {
+    set view [setting $variable none]
+    if {$view ne "none"} {
+        read_liberty -corner $corner $view
+    }
+}
+
+# The reset ports assert asynchronously and the constraints bound them by set_max_delay alone,
+# so they are the only inputs allowed to go without an input delay.
+proc check_top_constraints {asynchronous} {
+    # Messages of the timer's first update land in the same output and are not findings.
+    with_output_to_variable output {
+        check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks -no_output_delay
+    }
+    set found [join [lsearch -all -inline -not -regexp [split $output "\n"] {^\[(INFO|WARNING) }] "\n"]
+    if {[string trim $found] ne ""} {
+        error "constraints leave paths untimed:\n$found"
+    }
+    with_output_to_variable output {
+        check_setup -verbose -no_input_delay
+    }
+    set missing {}
+    foreach line [split $output "\n"] {
+        set name [string trim $line]
+        if {[string match "  *" $line] && $name ni $asynchronous} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "inputs without an input delay: $missing"
+    }
+    puts "constraints: every endpoint constrained, [llength $asynchronous] asynchronous inputs bounded by set_max_delay"
+}
