@@ -1,0 +1,127 @@
+# Top level constraints, in ps and fF
+# Modes are func, shift and bist for sign-off, and flow for place and route,
+# where scan_en and test_mode stay free so that shift paths get hold repair.
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift bist flow}} { error "unknown constraint mode $mode" }
+
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clocks.sdc]
+
+# mode settings
+# mbist_en is timed as a core input in every mode, since it is held from reset
+# and only registers read it.
+if {$mode in {func bist}} {
+  # scan chains closed outside shift
+  set_case_analysis 0 [get_ports scan_en]
+  # clock gates follow their enables outside shift
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # scan chains connected for shift
+  set_case_analysis 1 [get_ports scan_en]
+  # clock gates held open for shift
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# port groups
+set fabric_inputs [get_ports {
+  mem_w*_req_credit mem_w*_rsp_valid mem_w*_rsp_tag[*] mem_w*_rsp_data[*]
+  mem_s_req_credit mem_s_rsp_valid mem_s_rsp_tag[*] mem_s_rsp_data[*]
+}]
+set fabric_outputs [get_ports {
+  mem_w*_req_valid mem_w*_req_addr[*] mem_w*_req_tag[*]
+  mem_s_req_valid mem_s_req_addr[*] mem_s_req_tag[*]
+}]
+set link_inputs [get_ports {ivl_valid ivl_data[*] pos_credit}]
+set link_outputs [get_ports {ivl_credit pos_valid pos_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
+set bist_input [get_ports mbist_en]
+set bist_outputs [get_ports {mbist_done mbist_fail}]
+set resets [get_ports {core_rst_n ring_rst_n}]
+
+# Chains 0 to 14 of the top and 0 to 14 of each walker shift on the core
+# clock, chain 15 of the top and chain 15 of each walker on the ring clock.
+set scan_core_inputs {}
+set scan_core_outputs {}
+set scan_ring_inputs {}
+set scan_ring_outputs {}
+for {set chain 0} {$chain < 80} {incr chain} {
+  set ring_chain [expr {$chain % 16 == 15}]
+  if {$ring_chain} {
+    lappend scan_ring_inputs {*}[get_ports scan_in\[$chain\]]
+    lappend scan_ring_outputs {*}[get_ports scan_out\[$chain\]]
+  } else {
+    lappend scan_core_inputs {*}[get_ports scan_in\[$chain\]]
+    lappend scan_core_outputs {*}[get_ports scan_out\[$chain\]]
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $fabric_inputs $link_inputs $ring_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $test_inputs $bist_input $resets]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $scan_core_inputs $scan_ring_inputs]
+set_load 10 [concat $fabric_outputs $link_outputs $ring_outputs $bist_outputs $scan_core_outputs $scan_ring_outputs]
+
+# fabric channels, interval and position links
+set core_clock [at_mean_arrival core_clk]
+set_input_delay {*}$core_clock -max 500 $fabric_inputs
+set_input_delay {*}$core_clock -min 0 $fabric_inputs
+set_output_delay {*}$core_clock -max 550 $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
+set_input_delay {*}$core_clock -max 650 $link_inputs
+set_input_delay {*}$core_clock -min 0 $link_inputs
+set_output_delay {*}$core_clock -max 650 $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# register ring
+set ring_clock [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# MBIST
+# mbist_en comes from a tester register beside the pin and reaches the
+# walkers' edge registers across the band, so it gets little outside time.
+set_input_delay {*}$core_clock -max 200 $bist_input
+set_input_delay {*}$core_clock -min 0 $bist_input
+set_output_delay {*}$core_clock -max 650 $bist_outputs
+set_output_delay {*}$core_clock -min 0 $bist_outputs
+
+# scan chains
+# In shift each side takes half the 10 ns period.
+if {$mode eq "shift"} {
+  set scan_in_delay 5000
+  set scan_out_delay 5000
+} else {
+  set scan_in_delay 200
+  set scan_out_delay 650
+}
+set_input_delay {*}$core_clock -max $scan_in_delay $scan_core_inputs
+set_input_delay {*}$core_clock -min 0 $scan_core_inputs
+set_output_delay {*}$core_clock -max $scan_out_delay $scan_core_outputs
+set_output_delay {*}$core_clock -min 0 $scan_core_outputs
+set_input_delay {*}$ring_clock -max 5000 $scan_ring_inputs
+set_input_delay {*}$ring_clock -min 0 $scan_ring_inputs
+set_output_delay {*}$ring_clock -max 5000 $scan_ring_outputs
+set_output_delay {*}$ring_clock -min 0 $scan_ring_outputs
+
+# test controls
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_clock -max 200 $test_inputs
+  set_input_delay {*}$core_clock -min 0 $test_inputs
+}
+
+# resets
+# Both resets assert asynchronously and are released through the reset
+# synchronizers, and ring_rst_n also through a synchronizer on the core clock,
+# so each keeps a bound of one core period and no hold check.
+set_max_delay 1250 -ignore_clock_latency -from $resets
+# asynchronous inputs have no hold relation
+set_false_path -hold -from $resets

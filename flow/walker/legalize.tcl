@@ -1,0 +1,21 @@
+# Walker placement repair and legalization
+
+source flow/walker/setup.tcl
+load_step $results/3_1_gplace.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+check_constraints
+report_worst_slack -max
+report_tns
+report_design_area
+report_cell_usage
+save_step 3_place

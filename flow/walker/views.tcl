@@ -1,0 +1,16 @@
+# Walker hand-off views: the abstract and one timing view per corner, each in
+# a session of its own so that a corner's view carries only its own delays
+
+source flow/walker/setup.tcl
+set corner [setting VIEW_CORNER]
+read_db $results/6_eco.odb
+set ::clock_tree_built 1
+set views 1
+read_constraints constraints/jloc_walker_views.sdc
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+
+write_abstract_lef -bloat_occupied_layers $results/jloc_walker.lef
+write_timing_model -corner $corner -library_name jloc_walker_$corner $results/jloc_walker_$corner.lib
+write_sdc $results/jloc_walker.sdc
