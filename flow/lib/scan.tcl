@@ -52,7 +52,59 @@ proc scan_swap {scan_enable skip} {
     incr swapped
   }
   puts "scan swap: $swapped flops swapped, $kept kept"
+  scan_gate_test_enable test_mode
   return $swapped
+}
+
+# Synthesis ties the test enable of the clock gates it infers low, which
+# would leave their registers without a clock in shift. Every clock gate
+# whose test enable is tied gets test_mode instead, and tie cells that no
+# longer drive anything are removed.
+proc scan_gate_test_enable {test_enable} {
+  set block [ord::get_db_block]
+  set test_net [$block findNet $test_enable]
+  if {$test_net eq "NULL"} { error "scan swap: no net $test_enable" }
+  set moved 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL"} continue
+    set net [$pin getNet]
+    if {$net eq $test_net} continue
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+    }
+    if {$net ne "NULL" && ($driver eq "" || ![string match TIE* [[$driver getMaster] getName]])} {
+      error "scan swap: [$inst getName] has its test enable on [$net getName], not on a tie"
+    }
+    $pin disconnect
+    $pin connect $test_net
+    if {$driver ne ""} { dict set ties [$driver getName] $driver }
+    incr moved
+  }
+  set removed 0
+  dict for {name tie} $ties {
+    set loads 0
+    foreach pin [$tie getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![$pin isOutputSignal]} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0} {
+      foreach pin [$tie getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$pin isOutputSignal]} { odb::dbNet_destroy $net }
+      }
+      odb::dbInst_destroy $tie
+      incr removed
+    }
+  }
+  puts "scan swap: $moved clock gates moved to $test_enable, $removed tie cells removed"
+  return $moved
 }
 
 # The clock port that drives a register clock pin, through buffers,
