@@ -23,12 +23,28 @@ module jloc_top_sample_fifo
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] credits_owed;
   logic give_credit;
+  logic push_q;
+  logic [WIDTH-1:0] push_entry_q;
+
+  // Requests are caught in a register at the band's edge first. It takes the long wire from the walker, and the
+  // slots then load on a registered valid, which lets synthesis put their clock gates on it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_entry_q <= push_entry;
+  end
 
   // slots
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
     always_ff @(posedge clk) begin
-      if (push && (write_pointer[POINTER_W-2:0] == (POINTER_W-1)'(i))) begin
-        slots[i] <= push_entry;
+      if (push_q && (write_pointer[POINTER_W-2:0] == (POINTER_W-1)'(i))) begin
+        slots[i] <= push_entry_q;
       end
     end
   end
@@ -38,7 +54,7 @@ module jloc_top_sample_fifo
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_W'(push);
+      write_pointer <= write_pointer + POINTER_W'(push_q);
       read_pointer <= read_pointer + POINTER_W'(pop);
     end
   end
