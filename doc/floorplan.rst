@@ -1,10 +1,11 @@
 Floorplan
 =========
 
-The top is a 552 by 184 um rectangle with its long side south. Four walkers stand in a row along the north edge, a band of
-top logic and wide buses runs below them along the whole south edge, and a 22 um column at each end holds the top's macros,
-the clock and reset entry and the ring's turn. The sizes and margins behind these numbers are derived in the specification's
-section on the floorplan. All coordinates below are in um from the lower-left corner of the level's outline, and the
+The top is a 588.8 by 196.3 um rectangle with its long side south. Four walkers stand in a row along the north edge, a band
+of top logic and wide buses about 84 um high runs below them along the whole south edge, and a 22 um column at each end holds
+the top's macros, the clock and reset entry and the ring's turn. The sizes and margins behind these numbers are derived in
+the specification's section on the floorplan for a walker of 118 by 102 um. The walker came out at 127.17 by 110.16 um, and
+the die grew with it at the same ratio of 3:1. The walker row is centred, its pitch rounded down to the 0.048 um grid. All coordinates below are in um from the lower-left corner of the level's outline, and the
 floorplan scripts find every object by query and snap it to the placement grid.
 
 Top outline
@@ -12,11 +13,11 @@ Top outline
 
 .. code-block:: text
 
-        x = 0    22       140  152      270  282      400  412      530    552
-   184  +-------+---------+----+---------+----+---------+----+---------+------+
+        x = 0    22.1     149.3 161.2   288.4 300.4   427.6 439.5   566.7  588.8
+  196.3 +-------+---------+----+---------+----+---------+----+---------+------+
         | west  | walker 0|chan| walker 1|chan| walker 2|chan| walker 3| east |
         | column|         | 12 |         | 12 |         | 12 |         |column|
-    82  |       +---------+----+---------+----+---------+----+---------+      |
+   85.1 |       +---------+----+---------+----+---------+----+---------+      |
         | queue |                 band: top logic and buses               | rob0 |
         |       |          dispatcher, sample unit, rob control           | rob1 |
      0  +-------+---------------------------------------------------------+------+
@@ -31,29 +32,29 @@ Top outline
      - size
      - orientation
      - pins face
-   * - die and core
+   * - die
      - 0, 0
-     - 552 x 184
+     - 588.8 x 196.3
      -
      -
    * - walker 0
-     - 22, 82
-     - 118 x 102
+     - 22.080, 85.056
+     - 127.17 x 110.16
      - R0
      - south, west, east
    * - walker 1
-     - 152, 82
-     - 118 x 102
+     - 161.232, 85.056
+     - 127.17 x 110.16
      - R0
      - south, west, east
    * - walker 2
-     - 282, 82
-     - 118 x 102
+     - 300.384, 85.056
+     - 127.17 x 110.16
      - R0
      - south, west, east
    * - walker 3
-     - 412, 82
-     - 118 x 102
+     - 439.536, 85.056
+     - 127.17 x 110.16
      - R0
      - south, west, east
    * - ``u_queue`` (64x64)
@@ -74,8 +75,9 @@ Top outline
 
 Macros take only R0, R180, MX and MY. The kit's macros have every pin on their west edge, so the queue is mirrored (MY) to
 face east along the band and the reorder-buffer banks stay in R0 to face west. Each macro has a 2 um keep-out on every side.
-The band's height of 82 um is the planned value, and the first global route sets the final one (figure from run top_groute).
-A change moves the walkers' row north and the die's north edge with it, and the die then widens by three times the change
+The band reaches from the core's lower edge to the walker row at y 85.056. The first global route, made with a stand-in
+walker abstract, used 59% of the horizontal tracks across the middle cut (*Design review*, DR-9), and the route on the
+routed walker confirms the height or changes it. A change moves the walkers' row north and the die's north edge with it, and the die then widens by three times the change
 to stay at 3:1, the extra width going to the end columns.
 
 Regions
@@ -89,18 +91,18 @@ Regions
      - extent
      - contents
    * - west column
-     - x 0 to 22, full height
+     - x 0 to 22.1, full height
      - clock entry, reset synchronizers, top MBIST control and ``u_queue`` in the band part, ring pin registers and ring node 0
        beside walker 0
    * - band
-     - x 22 to 530, y 0 to 82
+     - x 22.1 to 566.7, y 0 to 85.1
      - pin stage in a strip along the south edge, the dispatcher, engine control, sample unit and reorder-buffer control in the
-       middle (x about 230 to 320), return buses on M4 and M6
+       middle, return buses on M4 and M6
    * - channels
-     - 12 um between walkers
+     - 11.98 um between walkers
      - the ring hop from each walker's east edge to the next one's west edge, ring clock and reset, power straps
    * - east column
-     - x 530 to 552, full height
+     - x 566.7 to 588.8, full height
      - ``u_rob0`` and ``u_rob1`` in the band part, the ring's return register beside walker 3
 
 The end columns stand at the die edge and separate no two blocks, so they are not channels.
@@ -132,7 +134,7 @@ the sample channel, the interval link and the position link sit together in the 
 The split of the return bytes around the middle group follows the fabric's order, and the pin script reads that order from
 its list instead of from this table.
 
-The west edge holds 203 pins on M4 and M6.
+The west edge holds 267 pins on M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -155,18 +157,21 @@ The north and east edges have no pins.
 Walker outline
 --------------
 
+The walker is 127.17 by 110.16 um, whole sites and rows, sized for 53% utilization of its core by cells, taps and macros
+after scan insertion. Its core has a margin of 1.08 um on every side.
+
 .. code-block:: text
 
-        x = 0                                                  118
-   102  +-------------+---------------------------+-------------+
-        | u_data0  MY |        rank unit          | u_data1  R0 |
-        |   pins ->   |                           |   <- pins   |
-    53  +-------------+                           +-------------+
-   ring |             u_context   scheduler   u_tag             | ring
-    in  |                MY      miss unit      R0              | out
-        |           edge registers and fill registers           |
-     0  +-------------------------------------------------------+
-          rsp bytes 0 to 31 | control group | rsp bytes 32 to 63
+          x = 0                                                        127.2
+   110.2  +---------------+-------------------------------+---------------+
+          | u_data0    MY |          rank unit            | u_data1    R0 |
+          |   pins ->     |                               |    <- pins    |
+    62.3  +---------------+                               +---------------+
+ controls |               u_context    scheduler    u_tag                 |
+ clocks   |                  MY        miss unit     R0                   | ring
+ ring in  |             edge registers and fill registers                 | out
+       0  +---------------------------------------------------------------+
+            rsp valid, tag, bytes 0 to 63       | req, walk, smp, epoch
 
 .. list-table::
    :header-rows: 1
@@ -177,58 +182,76 @@ Walker outline
      - size
      - orientation
      - pins face
-   * - die and core
+   * - die
      - 0, 0
-     - 118 x 102
+     - 127.17 x 110.16
      -
      -
    * - ``u_data0`` (64x256)
-     - 2.0, 53.2
+     - 1.080, 62.256
      - 33.25 x 46.8
      - MY
      - east
    * - ``u_data1`` (64x256)
-     - 82.75, 53.2
+     - 92.826, 62.256
      - 33.25 x 46.8
      - R0
      - west
    * - ``u_context`` (128x64)
-     - 42.0, 14.0
+     - 40.068, 20.544
      - 8.36 x 33.6
      - MY
      - east
    * - ``u_tag`` (64x28)
-     - 64.0, 36.0
+     - 74.952, 30.240
      - 14.63 x 6.0
      - R0
      - west
+   * - root clock gate
+     - 3.240, 29.970
+     -
+     -
+     -
 
 The two data macros sit in the north corners with their pin edges facing each other, so both halves of a bucket meet in the
-rank unit between them, 47.5 um wide. The context and tag macros face each other across the scheduler and the miss unit near
-the centre. Each macro has a 2 um keep-out.
+rank unit between them, 58.5 um wide. The context and tag macros face each other across the scheduler and the miss unit near
+the centre. Only R0 and MY are used, and every macro origin lies on the 0.048 um pitch, so the macro pins stay on the M4
+tracks. Each macro has a 2 um keep-out. The root clock gate sits beside the ``core_clk`` pin, so the whole gated tree starts
+at the west edge.
 
 Walker pins
 -----------
 
-Every top-facing pin is on the south edge on M5, about 710 in all, in the band's bus order so that no two buses cross under
-the walker.
+The top-facing buses are on the south edge on M5, 687 pins at a pitch of 0.144 um, in the band's bus order so that no two
+buses cross under the walker. The clocks, resets, test pins and the ring are on the side edges on M4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 20 66
 
-   * - x
+   * - edge
+     - position (um)
      - pins
-   * - 2 to 45
-     - ``mem_rsp_valid``, ``mem_rsp_tag``, ``mem_rsp_data`` bytes 0 to 31
-   * - 45 to 73
-     - control group: ``mem_req_*``, ``walk_*``, ``epoch``, ``smp_*``, ``core_clk``, ``core_rst_n``, ``mbist_*``, ``scan_*``,
-       ``test_mode``
-   * - 73 to 116
-     - ``mem_rsp_data`` bytes 32 to 63
+   * - south
+     - x 2 to 77
+     - ``mem_rsp_valid``, ``mem_rsp_tag``, ``mem_rsp_data`` bytes 0 to 63
+   * - south
+     - x 79 to 103
+     - ``mem_req_*``, ``walk_*``, ``smp_*``, ``epoch``
+   * - west
+     - y 8 to 16
+     - ``core_rst_n``, ``ring_rst_n``, ``mbist_*``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - west
+     - y 30 and 38
+     - ``core_clk``, ``ring_clk``
+   * - west
+     - y 42 to 52
+     - ``ring_in_valid``, ``ring_in_data``
+   * - east
+     - y 42 to 52
+     - ``ring_out_valid``, ``ring_out_data``
 
-The ring enters on the west edge (``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``) and leaves on the east
-edge (``ring_out_valid``, ``ring_out_data``), both at y 40 to 62 on M4 and M6, so each hop crosses its channel straight.
+The ring enters and leaves at the same heights, so each hop crosses its channel straight.
 
 Power grid
 ----------
@@ -245,10 +268,10 @@ Power grid
      - rails along the cell rows
    * - M5
      - sparse vertical straps in the band, one VDD and VSS pair every 50 um
-     - vertical straps, 12 um pitch
+     - vertical straps, 2.7 um pitch, so that at least three pairs cross the context register file
    * - M6
      - sparse horizontal straps in the band, two VDD and VSS pairs
-     - horizontal straps, 12 um pitch, the supply pins
+     - horizontal straps, 5.4 um pitch, the supply pins
    * - M7
      - vertical straps onto the walkers' M6 pins and the band's M6 straps
      -
@@ -264,5 +287,6 @@ Clock entry
 -----------
 
 Both clocks enter on the west edge at y 36 to 48 and run east through the band. The core clock reaches each walker's clock
-pin in the control group of its south edge, and the walker's root clock gate sits next to that pin. The ring clock leaves the
-band through each channel to the walker's west edge beside ``ring_in``.
+pin on its west edge at y 30, through the channel west of the walker (the west column for walker 0), and the walker's root
+clock gate sits next to that pin. The ring clock takes the same way to the walker's ``ring_clk`` pin at y 38, beside
+``ring_in``.

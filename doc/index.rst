@@ -23,5 +23,9 @@ is built in ASAP7 at 800 MHz as a top level, ``jloc_top``, with four copies of o
      - the walker's own port budgets and their derivation
    * - `Integration notes <integration.html>`__
      - clocks, resets, release order, pin edges, power pins, modes and hand-off views for chip integration
+   * - `Protocol models <protocol_models.html>`__
+     - the Murphi models of the walker's miss protocol, their results, findings and limits
+   * - `Verification <verification.html>`__
+     - the testbench, model, four-state and scan shift runs with their results and the open points
    * - `Design review <design_review.html>`__
-     - the failing cases found in review of the plan and how each is fixed and covered
+     - the failing cases found in review of the plan and later, how each is fixed and which runs cover it

@@ -94,7 +94,7 @@ Pin edges
      - M5, M7
      - the four walker channels, sample channel, interval link and position link in the fabric's pin order
    * - west
-     - 203
+     - 267
      - M4, M6
      - clocks, resets, ring, scan and MBIST pins
    * - north, east
@@ -129,13 +129,14 @@ Modes
      - normal operation
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
-     - scan shift through 80 chains of at most 500 flops (figure from run scan_chains)
+     - scan shift through 80 chains of at most 500 flops: 338 on each walker core chain, 178 on each walker ring chain,
+       and on the top's own chains (figure from run scan_chains)
    * - ``bist``
      - ``mbist_en`` = 1 from before the reset release, ``scan_en`` = 0, ``test_mode`` = 0
      - March C- on all 19 macros at speed, result on ``mbist_done`` and ``mbist_fail`` and in ``STATUS`` bits 3 and 4
 
 In ``bist`` the function ports are not used, so the fabric and link partners keep their valid inputs low. Scan chains 0 to 15
-belong to the top, and chains 16 + 8k to 23 + 8k to walker k, of which the last one of each walker is on ``ring_clk``.
+belong to the top, and chains 16 + 16k to 31 + 16k to walker k, of which the last one of each walker is on ``ring_clk``.
 
 Hand-off views
 --------------

@@ -243,14 +243,16 @@ All ports are on ``core_clk`` unless the table says otherwise.
      - one position credit
 
 Each pin register adds one cycle. A walker's request therefore leaves the top one cycle after it leaves the walker, and a
-response reaches the walker's first fill register one cycle after it reaches the top's pin.
+response reaches the walker's first fill register one cycle after it reaches the top's pin. Inside the top, each walker's
+``smp_*`` outputs pass an edge register in the band before they are written into that walker's sample FIFO, which adds one
+cycle to the sample path.
 
 
 Walker ports
 ------------
 
-All ports are on ``core_clk`` unless the table says otherwise. The ring ports are on the west (in) and east (out) edges with
-``ring_clk`` and ``ring_rst_n``, and every other port is on the south edge.
+All ports are on ``core_clk`` unless the table says otherwise. The clocks, resets, test pins and ring input are on the west
+edge, the ring output is on the east edge, and the buses to the top are on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +595,11 @@ Walker nodes (nodes 1 to 4)
 Every rw register is 0 after a ring reset. The configuration registers are usually written by broadcast, so all four walkers
 get the same ``INDEX_BASE`` and ``DOLLAR_ROW``.
 
+Counter 0x11 counts LF steps only. The last pass of a walk, which reads its bucket and gives the sample index or the
+error, is counted in 0x18 instead. The throughput figure of the full-load run, LF steps per 1,000 cycles, is the sum of
+0x11 and 0x18 over the four walkers, so it counts every pass through the pipeline that reads a bucket. Whether the
+sign-off goal of 3,800 means this sum or 0x11 alone is open (*Design review*, DR-28).
+
 Counters are 32 bits wide and wrap. A read returns the value of the last snapshot. A write to ``SNAPSHOT`` toggles a request
 flop in the ring domain, the core copies every counter of that node into its snapshot registers and toggles an acknowledge,
 and ``STATUS`` bit 5 reads 1 once the acknowledge has come back. It reads 0 while a snapshot is pending. Snapshot registers
@@ -605,6 +612,11 @@ Configuration
 effect at the next change from OFF to RUN, when the top and each walker copy them into shadow registers. Walks in flight
 always finish with the values they started with. A configuration register that changes while ``CONTROL`` bit 0 is 1 may be
 copied in the middle of its change, so the result of such a write is not defined.
+
+``TEXT_LENGTH`` is the number of text characters without the ``$``. For example, a text of 1,000 characters has 1,001
+rows with its ``$`` and takes ``TEXT_LENGTH`` = 1,000. Row 0, the suffix that holds only the ``$``, starts at text position
+``TEXT_LENGTH``, so its walk gives a sample plus steps equal to ``TEXT_LENGTH`` and leaves as position 0 through the modulo
+subtract.
 
 To start the engine, software writes the configuration by broadcast, sets ``CONTROL`` bit 0 and sends intervals as interval
 credits arrive. To stop it, software clears ``CONTROL`` bit 0 and waits until ``STATUS`` bits 1 and 2 of node 0 both read 0.
@@ -621,7 +633,9 @@ the ports:
 - A rise of ``CONTROL`` bit 0 during DRAIN does not shorten the drain. OFF lasts at least one cycle, then RUN begins with a new
   copy of the configuration, a tag sweep in every walker and new walk credits.
 - ``walk_enable`` is low in OFF and high in RUN and DRAIN. While it is low the walker returns no walk credit and the dispatcher
-  holds its walk-credit counters at 0.
+  holds its walk-credit counters at 0, so a walk credit that arrives while it is low is discarded.
+- An interval written into the queue in the cycle in which the synchronized enable falls counts as written after the drain
+  mark. It stays queued until the next RUN.
 
 
 Resets
@@ -702,7 +716,11 @@ Ports in and just after reset
    * - ``ring_in_*``, ``ring_out_*``
      - frames dropped, ``ring_out_valid`` low
      - frames in the first 3 ring cycles after ``ring_rst_n`` rises may be dropped without effect, frames from the fourth on
-       are taken
+       are taken. A frame in the first ring cycle after the top's synchronized ring reset releases is always dropped
+   * - every walker input
+     - ignored
+     - ignored in the first cycle after the walker's own reset stage releases, ring frames included, on the clock of that
+       reset
 
 A ring master therefore waits 4 ring cycles after ``ring_rst_n`` rises before it sends a frame. The three cycles cover the
 two-flop synchronizer and the asynchronous release, which can land on either side of a clock edge. The walker's extra reset
@@ -744,7 +762,9 @@ Miss entries and fills
    * - a fill in the W5 cycle of a walk parking on its entry, or between its W3 and W5
      - the walk goes back to ready instead of parking
    * - a walk whose tag read came one cycle before the fill cycle
-     - it misses on the old tag, meets the filled entry in W3 and goes back to ready
+     - it misses on the old tag. In W3 it either parks on the entry and is sent back to ready by the W5 check, or meets the
+       filled entry and goes back to ready, or, where the fill has already freed the entry, allocates an entry again and
+       requests the bucket once more. Each of the three is allowed
    * - fills in consecutive cycles
      - both are taken, W0 is empty in each cycle in which the first fill register is full
    * - a fill and a new walk waiting for W0
@@ -752,7 +772,12 @@ Miss entries and fills
    * - a new walk and a ready walk in one cycle
      - the new walk enters W0
    * - a new walk and a W5 writeback on the context write port
-     - never meet. A new walk writes its entry only in its own W5, and one walk at most is in W5 per cycle
+     - never meet. W5 is the only writer of the context table, a new walk writes its entry only in its own W5, and one walk
+       at most is in W5 per cycle
+   * - a tag sweep line and a fill in one cycle
+     - the fill writes the tag SRAM and the sweep waits a cycle
+   * - a response for the entry whose fill the second fill register holds
+     - dropped and counted in walker counter 0x16, because that entry stays pending until the second register has acted
    * - a context read and write of one slot in one cycle
      - cannot happen, because a walk is in the pipeline at most once
    * - a response for an entry that is not pending, with an old epoch, or in the quiet window
@@ -776,9 +801,9 @@ Top
      - the response is written, the error completion stays at the head of its FIFO and is written in a later cycle. Its FIFO
        slot, and so its walker's credit, is held until then
    * - a sample response and an error completion for different banks in one cycle
-     - whether the error completion is written in the same cycle is free
+     - the error completion may be written in the same cycle
    * - error completions at several FIFO heads in one cycle
-     - written at most one per bank per cycle, in an order that is free
+     - written at most one per bank per cycle, taken from the FIFO heads in round-robin order
    * - a reorder-buffer write and the drain's read of one bank
      - served by the bank's separate ports. The drain reads a slot only once it is valid and a write goes only to a slot that
        is not, so they never meet on one slot
@@ -802,7 +827,8 @@ Ring
    * - case
      - outcome
    * - a read of a core counter while that node's core is in reset
-     - reply with data 0 and the reset flag (bit 43) set. ``STATUS`` bit 0 reads 1
+     - reply with data 0 and the reset flag (bit 43) set. ``STATUS`` bit 0 reads 1. A read in the first ring cycles after
+       the reset is asserted may still return the old snapshot value without the flag (see the last row)
    * - a read of ``STATUS`` or a configuration register while the core is in reset
      - normal reply, reset flag clear
    * - a write to ``SNAPSHOT`` while the core is in reset
@@ -821,7 +847,9 @@ Test pins
 ---------
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and each chain shifts on its own clock. No
-chain holds more than 500 flops.
+chain holds more than 500 flops. Each walker has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, and the top has 16
+chains of its own, so the top carries 80 ``scan_in`` and 80 ``scan_out`` pins. Every clock gate, the ones that synthesis
+infers included, takes ``test_mode`` on its test enable, so every chain shifts.
 
 For ``bist`` mode ``mbist_en`` is raised before the resets are released and held. Every wrapper then runs March C- at speed
 on its macro. ``mbist_done`` rises when every macro of both levels has been tested, and ``mbist_fail`` is high if any failed.

@@ -114,7 +114,7 @@ Top level
      - OFF, RUN and DRAIN states, shadow configuration, ``walk_enable``, reset epoch
      - flops
    * - sample unit
-     - one 8-slot FIFO per walker, round-robin issue on the sample channel, position add and modulo
+     - an edge register and an 8-slot FIFO per walker, round-robin issue on the sample channel, position add and modulo
      - flops
    * - reorder buffer
      - 256 slots in two banks picked by sequence bit 0, valid bit per slot, in-order drain
@@ -246,8 +246,7 @@ requests collide. The pipeline model holds one miss entry, one line, two buckets
 cycle with a response free to arrive in any cycle, and has only the stall (W0 left empty for a fill) and the bypass (a new
 walk's row from the buffer) stated above. The message model covers requests, responses, credits and the epoch across a core
 reset. Both check that every walk finishes, that no walk finishes with another bucket's data and that nothing deadlocks.
-What they leave out and the counterexamples they produced are recorded with their runs (figure from run model_pipeline),
-(figure from run model_messages).
+Their sizes, results and counterexamples, and what they leave out, are in *Protocol models*.
 
 
 Memories
@@ -368,6 +367,10 @@ the north edge with 12 um channels between them. The 22 um left at each end form
    22 + 4 x 118 + 3 x 12 + 22 = 552 um
    184 - 102 = 82 um of band below the walkers
 
+These are the planned sizes. Sized for 53% utilization after scan insertion, the walker came out at 127.17 by 110.16 um,
+and the top grew with it to 588.8 by 196.3 um at the same 3:1, with the same channels and end columns and a band of about
+84 um. *Floorplan* gives the outlines as built.
+
 The band holds the pin stage along the south edge and the top logic. The three top macros stand upright in the end columns,
 the interval queue in the west and both reorder-buffer banks in the east, so no macro lies under the middle of the band.
 FinFET macros may take only the orientations R0, R180, MX and MY, so turning them on their side is not an option.
@@ -403,25 +406,25 @@ gap between walkers 1 and 2, so the walk and sample buses of two walkers cross t
      -
      - 49
    * - scan chains, MBIST and resets of two walkers
-     - 21
-     - 42
+     - 37
+     - 74
    * - total
      -
-     - about 1,450
+     - about 1,480
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.4 horizontal tracks per um of band height. We plan to use half of
 them for long buses and leave the rest to local routing, the pin stage and the power straps. The middle cut then needs
 
 .. code-block:: text
 
-   1,450 / (0.5 x 36.4) = 80 um
+   1,480 / (0.5 x 36.4) = 81 um
 
 against 82 um of band, which leaves little room. The request channels cross only where the fabric's pin order puts them on
-the far side of the middle, and without them the cut needs 76 um. The band height is therefore set from the first global
-route's congestion map across the middle, and the die height follows it (figure from run top_groute).
+the far side of the middle, and without them the cut needs 77 um. The band height is therefore checked by global route
+across the middle, and the die height follows it. The first such route is recorded in *Design review*, DR-9 and DR-18.
 
 The end columns carry few wires. A cut through the west column at x = 12 um crosses about 45 return bits, the 49 ring wires
-and the 96 scan wires, about 200 in all. There the queue blocks M1 to M4 over 28 um of height, and the column's 184 um still
+and the 160 scan wires, about 250 in all. There the queue blocks M1 to M4 over 28 um of height, and the column's 184 um still
 holds over 5,000 free M4 and M6 tracks. The reorder-buffer banks in the east column see even fewer wires.
 
 Pins
@@ -435,10 +438,10 @@ The top's south edge carries every wide interface in the fabric's pin order.
    552 um / 2,520 = 0.22 um a pin
 
 The south pins are on M5 (48 nm) and M7 (64 nm), the vertical layers, so fewer than one M5 track in four is used. The west
-edge carries the clocks, resets, ring and test pins, 203 in all over 184 um.
+edge carries the clocks, resets, ring and test pins, 267 in all over 184 um.
 
-The walker's south edge carries every top-facing pin, about 710 over 118 um, on M5. Its ring enters on the west edge and
-leaves on the east edge on M4 and M6.
+The walker's south edge carries the top-facing buses, 687 pins on M5. Its clocks, resets, test pins and ring input are on
+the west edge and its ring output on the east edge, on M4.
 
 Walker area
 ~~~~~~~~~~~
@@ -458,7 +461,7 @@ Clocking
 ~~~~~~~~
 
 Both clocks enter on the west edge. The core clock runs as a trunk along the band to the four walkers' clock pins, which sit
-in the middle of each walker's south edge, and to the pin stage, whose registers are spread along the whole south edge. The
+on each walker's west edge, and to the pin stage, whose registers are spread along the whole south edge. The
 top's tree is balanced to the walkers' insertion delay as their timing views give it, so a top register and a walker edge
 register on one path see the same clock edge within the sign-off skew bound. The ring clock also runs along the band and
 reaches each walker's west edge through the channel beside it. It is balanced with much less care, because every ring path
@@ -528,9 +531,10 @@ Top to walker
 ~~~~~~~~~~~~~
 
 Every path between the top and a walker runs from a register to a register in one cycle. The longest is a return byte from
-the far end of the south edge to the far walker. Counted pin to pin with the band's vertical run, byte 0 of walker 3 and byte
-63 of walker 0 each travel about 410 um along the band and 82 um up, about 490 um of Manhattan wire. A repeated route of 460
-um costs 350 to 430 ps at SS, which is 0.76 to 0.93 ps per um, so these two bytes take about 370 to 460 ps. The walker's own
+the far end of the south edge to the far walker. Counted pin to pin with the band's vertical run, byte 63 of walker 0 travels
+about 490 um along the band and 85 um up, about 570 um of Manhattan wire, because the walker as built takes all its return
+bytes on the west part of its south edge. Byte 0 of walker 3 travels about 525 um. A repeated route of 460 um costs 350 to
+430 ps at SS, which is 0.76 to 0.93 ps per um, so the longer of the two takes about 430 to 530 ps. The walker's own
 port budgets are derived from these paths in *Walker port budgets*.
 
 Paths to the end columns
@@ -556,13 +560,14 @@ both come from registers and never straight from a port.
 Reorder-buffer round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With 256 slots, one position per cycle needs every slot to come back within 256 cycles. A walk of zero steps passes about 18
-register stages outside the fabric: dispatch, the walker edge, W0 to W5, the sample output and FIFO, the issue and pin
+With 256 slots, one position per cycle needs every slot to come back within 256 cycles. A walk of zero steps passes about 19
+register stages outside the fabric: dispatch, the walker edge, W0 to W5, the sample output, the top's edge register and
+FIFO, the issue and pin
 registers, the response pin register, the add, the reorder-buffer write and read, and the position pin register.
 
 .. code-block:: text
 
-   256 - 18 = about 238 cycles for the fabric's sample round trip
+   256 - 19 = about 237 cycles for the fabric's sample round trip
 
 Longer walks lower the position rate through the step rate instead. A walk of S steps makes S + 1 passes through the
 pipeline, and each walker makes one pass per cycle, so four walkers at full load deliver 4 / (S + 1) positions per cycle.
@@ -591,7 +596,7 @@ A credit loop of L cycles sustains one transfer per cycle when it has at least L
      - 0.67 rows per cycle to one walker, against 0.25 when four share the dispatcher
    * - sample FIFO
      - 8
-     - sample output, top input, FIFO, issue, credit output, walker edge, counter, about 6 cycles
+     - sample output, top edge register, FIFO, issue, credit output, walker edge, counter, about 7 cycles
      - more than one walk per cycle from one walker, above the sample channel's rate
    * - walker request
      - up to 32
@@ -633,13 +638,15 @@ Test
 
 Scan chains never mix clocks. The top has 16 chains and each walker 16 (15 on ``core_clk``, 1 on ``ring_clk``), at most 500
 flops each, stitched by location after the first placement. A walker holds about 5,100 core flops, so it needs at least 11
-core chains. ASAP7's scan flop has no asynchronous reset, so only the reset
-synchronizers stay off the chains. In ``shift`` mode ``test_mode`` holds the clock gates open and the SRAM enables low.
+core chains, and we use 15 so that each holds 338 flops, with 178 on the ring chain. ASAP7's scan flop has no asynchronous
+reset, so only the reset synchronizers stay off the chains. In ``shift`` mode ``test_mode`` holds every clock gate open,
+the ones that synthesis infers included, and the SRAM enables low.
 
 With ``mbist_en`` held from reset, every wrapper runs March C- at speed on its macro, all 19 in parallel. March C- takes 10
 operations per word, so the 128-word macros set the time at about 1,300 core cycles (figure from run bist).
 
-The self-checking testbench covers the following runs, each checked against the reference model.
+The self-checking testbench covers the following runs, each checked against the reference model. *Verification* lists
+the runs as built and their results.
 
 .. list-table::
    :header-rows: 1

@@ -42,14 +42,15 @@ Wire lengths
 ------------
 
 The return data is the long case. A return byte is registered at its pin on the south edge and again at the walker's south
-edge. Byte 0 of walker 3 has its pin near the west end of the edge and enters walker 3 near x = 412 um, and byte 63 of walker
-0 is its mirror image. Each travels about 410 um along the band and 82 um up, about 490 um, which costs up to 460 ps at the
-slow end of the wire figure. Every other top-facing bus starts or ends in the middle of the band, either in the dispatcher
-and sample unit below the gap between walkers 1 and 2 or in the pin registers of the request channels, which sit in the
-middle of the south edge. It reaches the control group in the middle of a walker's south edge within 340 um (up to 320 ps),
-the worst being walker 0's request channel if the fabric puts it at the east end of the middle group. Ring hops are short:
-from the top node to walker 0, from one walker's east edge across a 12 um channel to the next walker's west edge, and from
-walker 3 to the return register, each under 60 um (up to 56 ps).
+edge. The walker takes all 64 return bytes at x 2 to 77 of its own south edge, west of its other buses (*Floorplan*, Walker
+pins). Byte 63 of walker 0 has its pin near the east end of the top's south edge and enters walker 0 near x = 99 um, so it
+travels about 490 um along the band and 85 um up, about 570 um, which costs up to 530 ps at the slow end of the wire figure.
+Byte 0 of walker 3 runs from the west end to x = 442 um, about 525 um in all. Every other top-facing bus starts or ends in
+the middle of the band, either in the dispatcher and sample unit or in the pin registers of the request channels, which sit
+in the middle of the south edge. It reaches a walker's channel pins at x 79 to 103 of the walker within about 370 um (up to
+345 ps), the worst being walker 3's request channel if the fabric puts it at the west end of the middle group. Ring hops are
+short: from the top node to walker 0, from one walker's east edge across a 12 um channel to the next walker's west edge, and
+from walker 3 to the return register, each under 60 um (up to 56 ps).
 
 Derivation
 ----------
@@ -70,44 +71,44 @@ setup uncertainty.
      - walker keeps
    * - ``mem_rsp_*`` in
      - core
-     - 80 + 460 + 60 ps
-     - 600 ps
+     - 80 + 530 + 60 ps
+     - 670 ps
      - 0.75 ns
      - 0.465 ns
    * - ``mem_req_credit`` in
      - core
-     - 80 + 320 + 60 ps
-     - 460 ps
+     - 80 + 345 + 60 ps
+     - 485 ps
      - 0.75 ns
      - 0.465 ns
    * - ``mem_req_*`` out
      - core
-     - 320 + 30 + 60 ps
-     - 410 ps
+     - 345 + 30 + 60 ps
+     - 435 ps
      - 0.75 ns
      - 0.465 ns
    * - ``walk_*`` in (``walk_valid``, ``walk_row``, ``walk_qtag``, ``walk_seq``, ``walk_enable``)
      - core
-     - 80 + 320 + 60 ps
-     - 460 ps
+     - 80 + 345 + 60 ps
+     - 485 ps
      - 0.75 ns
      - 0.465 ns
    * - ``walk_credit`` out
      - core
-     - 320 + 30 + 60 ps
-     - 410 ps
+     - 345 + 30 + 60 ps
+     - 435 ps
      - 0.75 ns
      - 0.465 ns
    * - ``smp_*`` out
      - core
-     - 320 + 30 + 60 ps
-     - 410 ps
+     - 345 + 30 + 60 ps
+     - 435 ps
      - 0.75 ns
      - 0.465 ns
    * - ``smp_credit`` in
      - core
-     - 80 + 320 + 60 ps
-     - 460 ps
+     - 80 + 345 + 60 ps
+     - 485 ps
      - 0.75 ns
      - 0.465 ns
    * - ``ring_in_*`` in
@@ -123,8 +124,8 @@ setup uncertainty.
      - 5.5 ns
      - 4.465 ns
 
-Every core-domain prefix gets one budget of 0.75 ns in both directions. It covers the worst return byte with 150 ps to spare
-and the other buses with at least 290 ps, so a pin that moves along the edge never needs a new budget. The 0.465 ns that the
+Every core-domain prefix gets one budget of 0.75 ns in both directions. It covers the worst return byte with 80 ps to spare
+and the other buses with at least 265 ps, so a pin that moves along the edge never needs a new budget. The 0.465 ns that the
 walker keeps is far more than a register next to the pin needs (a buffer and a flop's setup, about 100 ps), and the spare
 stays with the top, whose long wires carry the risk.
 
