@@ -200,6 +200,26 @@ module jloc_tb;
       engine_activity <= engine_activity + 1;
   end
 
+  // MBIST results: the first March C- element writes every word before any read, so no fail can
+  // show in the first 64 cycles after a release, and with mbist_en low neither result is set
+  localparam int MBIST_QUIET_CYCLES = 64;
+  localparam int MBIST_SETTLE = 16;
+  longint unsigned mbist_low_since = '0;
+  bit mbist_was_high = '0;
+
+  always @(posedge core_clk) begin
+    if (mbist_en) mbist_was_high <= 1'b1;
+    else if (mbist_was_high) begin
+      mbist_was_high <= 1'b0;
+      mbist_low_since <= cycle;
+    end
+    if (core_known && core_rst_n && cycle < core_release_cycle + MBIST_QUIET_CYCLES && mbist_fail === 1'b1)
+      fail($sformatf("mbist_fail high %0d cycles after the core reset release", cycle - core_release_cycle));
+    if (core_known && !mbist_en && !mbist_was_high && cycle > mbist_low_since + MBIST_SETTLE
+        && (mbist_done === 1'b1 || mbist_fail === 1'b1))
+      fail($sformatf("mbist_done %0d, mbist_fail %0d with mbist_en low", mbist_done, mbist_fail));
+  end
+
   // watchdog and early stop
   always @(posedge core_clk) begin
     if (cycle > watchdog_cycles) begin
@@ -421,6 +441,62 @@ module jloc_tb;
     read_request = 1'b0;
   end
 
+  // snapshot of the walkers alone, with their first five counters only, to keep it short
+  task automatic read_walker_counters();
+    int tries;
+    bit ready;
+    ring_broadcast(8'h0f, 32'h1);
+    tries = 0;
+    do begin
+      for (int n = 0; n < 4; n++) begin
+        burst_node[n] = n + 1;
+        burst_address[n] = 8'h01;
+      end
+      ring_read_burst(4);
+      ready = 1'b1;
+      for (int n = 0; n < 4; n++) ready &= burst_data[n][5];
+      tries++;
+    end while (!ready && tries < 40);
+    if (!ready) fail("snapshot never became ready on every walker");
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        burst_node[5*k + i] = k + 1;
+        burst_address[5*k + i] = 8'h10 + i;
+      end
+    end
+    ring_read_burst(20);
+    for (int k = 0; k < 4; k++) for (int i = 0; i < 5; i++) walker_counter[k][i] = burst_data[5*k + i];
+  endtask
+
+  // without a SNAPSHOT write every node keeps its ready bit and returns the last snapshot's values
+  task automatic check_snapshot_held();
+    for (int n = 0; n < 5; n++) begin
+      burst_node[n] = n;
+      burst_address[n] = 8'h01;
+    end
+    ring_read_burst(5);
+    for (int n = 0; n < 5; n++)
+      if (burst_data[n][5] !== 1'b1) fail($sformatf("node %0d status 0x%h, snapshot no longer ready", n, burst_data[n]));
+    for (int i = 0; i < 5; i++) begin
+      burst_node[i] = 0;
+      burst_address[i] = 8'h10 + i;
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 9; i++) begin
+        burst_node[5 + 9*k + i] = k + 1;
+        burst_address[5 + 9*k + i] = 8'h10 + i;
+      end
+    end
+    ring_read_burst(41);
+    for (int i = 0; i < 5; i++)
+      if (burst_data[i] !== top_counter[i])
+        fail($sformatf("top counter 0x%0h moved from %0d to %0d without a snapshot", 8'h10 + i, top_counter[i], burst_data[i]));
+    for (int k = 0; k < 4; k++) for (int i = 0; i < 9; i++)
+      if (burst_data[5 + 9*k + i] !== walker_counter[k][i])
+        fail($sformatf("walker %0d counter 0x%0h moved from %0d to %0d without a snapshot", k, 8'h10 + i,
+                       walker_counter[k][i], burst_data[5 + 9*k + i]));
+  endtask
+
   function automatic longint unsigned delta(logic [31:0] later, logic [31:0] earlier);
     logic [31:0] d;
     d = later - earlier;
@@ -477,6 +553,14 @@ module jloc_tb;
     u_line1.credit_delay_min = low; u_line1.credit_delay_max = high;
     u_line2.credit_delay_min = low; u_line2.credit_delay_max = high;
     u_line3.credit_delay_min = low; u_line3.credit_delay_max = high;
+  endfunction
+
+  // every n-th fresh response is sent twice in consecutive cycles (0: never)
+  function automatic void line_duplicate(int n);
+    u_line0.duplicate_period = n;
+    u_line1.duplicate_period = n;
+    u_line2.duplicate_period = n;
+    u_line3.duplicate_period = n;
   endfunction
 
   function automatic void line_hold(bit on);
@@ -717,6 +801,8 @@ module jloc_tb;
     read_counters();
     window_top = top_counter;
     window_walker = walker_counter;
+    wait_until_cycle(start_cycle + 6000);
+    check_snapshot_held();
     wait_until_cycle(start_cycle + 12000);
     end_cycle = cycle;
     end_ns = $realtime;
@@ -759,10 +845,13 @@ module jloc_tb;
 
     phase = "mbist";
     start_cycle = cycle;
-    while (mbist_done !== 1'b1 && cycle < start_cycle + 60000) wait_cycles(16);
+    while (mbist_done !== 1'b1 && cycle < start_cycle + 60000) wait_cycles(1);
     if (mbist_done !== 1'b1) fail("MBIST never reported done");
     if (mbist_fail !== 1'b0) fail("MBIST failed on fault-free memories");
-    note($sformatf("MBIST done after %0d cycles", cycle - start_cycle));
+    note($sformatf("MBIST done %0d cycles after the reset release", cycle - core_release_cycle));
+    check_mbist_time(cycle - core_release_cycle);
+    // STATUS takes the result through the status register and a two-flop synchronizer
+    wait_cycles(48);
     for (int n = 0; n < 5; n++) begin
       read_status(n, status);
       if (status[3] !== 1'b1 || status[4] !== 1'b0) fail($sformatf("node %0d status 0x%h after a passing MBIST", n, status));
@@ -980,6 +1069,12 @@ module jloc_tb;
     longint unsigned send;
     longint unsigned merges;
     int trial;
+    logic [34:0] first_row;
+    logic [511:0] junk;
+    longint unsigned stream_start;
+    longint unsigned walks;
+    longint unsigned misses;
+    longint unsigned requests;
     watchdog_cycles = 300000;
     power_up(1'b0);
     phase = "setup";
@@ -1001,6 +1096,7 @@ module jloc_tb;
       for (int o = 0; o < 64 && offset < 0; o++) if (bucket[128 + o] && (35'(b * 64 + o) != dollar_row[CASE_MAIN])) offset = o;
       if (offset < 0) continue;
       row = 35'(b * 64 + offset);
+      if (trial == 0) first_row = row;
       line_hold(1'b1);
       for (int k = 0; k < 4; k++) sent_before[k] = line_stat(k, STAT_TOTAL);
       for (int i = 0; i < 4; i++) queue_rows(CASE_MAIN, row, 1, 16'h1000 + 16'(trial), 0);
@@ -1026,7 +1122,52 @@ module jloc_tb;
     merges = 0;
     for (int k = 0; k < 4; k++) merges += walker_counter[k][4];
     if (merges < 4 * 8) fail($sformatf("only %0d merges counted over the sweep", merges));
+    // Only the second walk of a trial can find the entry pending, and it parks once at most,
+    // because the fill pins the line until every parked walk has replayed and hit.
+    if (merges > 4 * trial) fail($sformatf("%0d merges counted over %0d trials of four second walks", merges, trial));
     note($sformatf("%0d trials, %0d merges", trial, merges));
+
+    // Most of walker 0's contexts park on one pending entry. The other walkers get a response
+    // for an entry that is never live in every cycle, which keeps their W0 empty, so their input
+    // buffers fill and the rows go to walker 0. A parked walk wakes only on its entry's fill, so
+    // with the fills held every walk misses once and all but the allocating one merge. Walker 0's
+    // last response before the rows is for the entry that the walks will park on.
+    phase = "parked walks";
+    set_enable(1'b0);
+    wait_engine_off(4000);
+    set_enable(1'b1);
+    wait_cycles(400);
+    for (int k = 0; k < 4; k++) sent_before[k] = line_stat(k, STAT_TOTAL);
+    read_counters();
+    window_walker = walker_counter;
+    junk = {16{32'hdead_beef}};
+    line_hold(1'b1);
+    line_inject(0, {expected_epoch, 5'd0}, junk, cycle + 1);
+    stream_start = cycle + 4;
+    for (int k = 1; k < 4; k++) for (int i = 0; i < 140; i++) line_inject(k, {expected_epoch, 5'd31}, junk, stream_start + i);
+    wait_cycles(8);
+    for (int i = 0; i < 120; i++) queue_rows(CASE_MAIN, first_row, 1, 16'h3000 + 16'(i), 0);
+    wait_until_cycle(stream_start + 130);
+    for (int k = 1; k < 4; k++) for (int i = 0; i < 140; i++) line_inject(k, {expected_epoch, 5'd31}, junk, stream_start + 140 + i);
+    wait_until_cycle(stream_start + 330);
+    read_walker_counters();
+    for (int k = 0; k < 4; k++) begin
+      walks = delta(walker_counter[k][0], window_walker[k][0]);
+      misses = delta(walker_counter[k][3], window_walker[k][3]);
+      merges = delta(walker_counter[k][4], window_walker[k][4]);
+      requests = line_stat(k, STAT_TOTAL) - sent_before[k];
+      note($sformatf("walker %0d: %0d walks parked with %0d misses, %0d merges and %0d requests", k, walks, misses, merges,
+                     requests));
+      if (walks != 0 && requests != 1) fail($sformatf("walker %0d sent %0d requests for one cold bucket", k, requests));
+      if (misses != walks) fail($sformatf("walker %0d: %0d misses for %0d walks on a held fill", k, misses, walks));
+      if (merges + requests != walks)
+        fail($sformatf("walker %0d: %0d merges and %0d requests for %0d walks on one held fill", k, merges, requests, walks));
+    end
+    if (delta(walker_counter[0][0], window_walker[0][0]) < 96)
+      fail($sformatf("walker 0 took only %0d of the rows while the others were held off",
+                     delta(walker_counter[0][0], window_walker[0][0])));
+    line_release(cycle + 5);
+    wait_drained(20000);
 
     // a new index, cold: line 5 holds two buckets, then the whole case with long and varied latency
     phase = "line 5";
@@ -1137,6 +1278,7 @@ module jloc_tb;
     allow_regions(5'b00001);
     configure(CASE_MAIN);
     set_enable(1'b1);
+    line_duplicate(3);
     queue_rows(CASE_MAIN, 35'd100, 0, 16'h0a00, 0);
     queue_rows(CASE_MAIN, 35'd1, 4095, 16'h0a01, 0);
     queue_rows(CASE_MAIN, 35'd7, 0, 16'h0a02, 0);
@@ -1147,6 +1289,12 @@ module jloc_tb;
     junk = {16{32'hdead_beef}};
     for (int k = 0; k < 4; k++) line_inject(k, {expected_epoch, 5'd31}, junk, cycle + 10 + 3 * k);
     wait_drained(100000);
+    line_duplicate(0);
+    if (u_line0.duplicates_sent == 0 || u_line1.duplicates_sent == 0 || u_line2.duplicates_sent == 0
+        || u_line3.duplicates_sent == 0)
+      fail("a walker channel sent no response twice");
+    note($sformatf("responses sent twice: %0d %0d %0d %0d", u_line0.duplicates_sent, u_line1.duplicates_sent,
+                   u_line2.duplicates_sent, u_line3.duplicates_sent));
 
     // with every entry free, responses for entries 0 to 3 are for entries that are not pending
     phase = "dead entries";
@@ -1417,6 +1565,16 @@ module jloc_tb;
     check_link_credits();
   endtask
 
+  // March C- makes 10 operations on each of the 128 words of the largest macros, one per cycle
+  localparam int MBIST_CYCLES = 10 * 128;
+  localparam int MBIST_SLACK = 120;
+
+  function automatic void check_mbist_time(longint unsigned cycles);
+    if (cycles < MBIST_CYCLES || cycles > MBIST_CYCLES + MBIST_SLACK)
+      fail($sformatf("mbist_done rose %0d cycles after the reset release, expected %0d to %0d", cycles, MBIST_CYCLES,
+                     MBIST_CYCLES + MBIST_SLACK));
+  endfunction
+
   // MBIST from reset; with +mbist_fault=NAME the named macro is faulty and must be caught
   task automatic run_mbist();
     string fault;
@@ -1437,9 +1595,12 @@ module jloc_tb;
     power_up(1'b1);
     phase = "mbist";
     start_cycle = cycle;
-    while (mbist_done !== 1'b1 && cycle < start_cycle + 60000) wait_cycles(16);
+    while (mbist_done !== 1'b1 && cycle < start_cycle + 60000) wait_cycles(1);
     if (mbist_done !== 1'b1) fail("MBIST never reported done");
-    note($sformatf("MBIST done after %0d cycles, fail %0d", cycle - start_cycle, mbist_fail));
+    note($sformatf("MBIST done %0d cycles after the reset release, fail %0d", cycle - core_release_cycle, mbist_fail));
+    check_mbist_time(cycle - core_release_cycle);
+    // STATUS takes the result through the status register and a two-flop synchronizer
+    wait_cycles(48);
     if (faulty && mbist_fail !== 1'b1) fail({"MBIST missed the fault in ", fault});
     if (!faulty && mbist_fail !== 1'b0) fail("MBIST failed on fault-free memories");
     for (int n = 0; n < 5; n++) begin

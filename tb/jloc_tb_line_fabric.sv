@@ -30,6 +30,7 @@ module jloc_tb_line_fabric #(
   int credit_delay_max = 1;
   bit credit_hold = 1'b0;
   bit allowed_region [REGIONS] = '{default: 1'b1};
+  int duplicate_period = 0;
 
   // outstanding responses
   bit slot_valid [SLOTS] = '{default: '0};
@@ -58,6 +59,8 @@ module jloc_tb_line_fabric #(
   longint unsigned grace_delivered = '0;
   longint unsigned bogus_delivered = '0;
   longint unsigned requests_total = '0;
+  longint unsigned fresh_total = '0;
+  longint unsigned duplicates_sent = '0;
 
   function automatic int free_slot();
     for (int i = 0; i < SLOTS; i++) if (!slot_valid[i]) return i;
@@ -260,7 +263,16 @@ module jloc_tb_line_fabric #(
         if (slot_bogus[pick]) bogus_delivered++;
         else if (!dut_rst_n || cycle <= core_release_cycle + GRACE) grace_delivered++;
         else if (slot_stale[pick]) stale_delivered++;
-        else fresh_delivered++;
+        else begin
+          fresh_delivered++;
+          fresh_total++;
+          // The copy comes in the next cycle, while the second fill register still holds the
+          // original, so the entry is no longer pending for it and it must be dropped.
+          if (duplicate_period > 0 && fresh_total % duplicate_period == 0) begin
+            inject(slot_tag[pick], slot_data[pick], 0);
+            duplicates_sent++;
+          end
+        end
       end
     end
   end
