@@ -95,13 +95,16 @@ set_output_delay {*}$core_clock -max 650 $bist_outputs
 set_output_delay {*}$core_clock -min 0 $bist_outputs
 
 # scan chains
-# In shift each side takes half the 10 ns period.
+# In shift each side takes half the 10 ns period. Outside shift a scan output
+# carries the last flop of its chain, which only the tester's capture flop
+# beside the west pins reads. Walker 3's chains run about 560 um to that edge,
+# so the outside share is held to 450 ps, which leaves the route its 650 ps.
 if {$mode eq "shift"} {
   set scan_in_delay 5000
   set scan_out_delay 5000
 } else {
   set scan_in_delay 200
-  set scan_out_delay 650
+  set scan_out_delay 450
 }
 set_input_delay {*}$core_clock -max $scan_in_delay $scan_core_inputs
 set_input_delay {*}$core_clock -min 0 $scan_core_inputs
@@ -113,9 +116,22 @@ set_output_delay {*}$ring_clock -max 5000 $scan_ring_outputs
 set_output_delay {*}$ring_clock -min 0 $scan_ring_outputs
 
 # test controls
+# scan_en and test_mode change only between shift and capture, with both
+# clocks stopped, and sign-off holds them by case analysis in every mode. The
+# flow times them on each clock from its edge.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_clock -max 200 $test_inputs
+  set_input_delay {*}$core_clock -max 0 $test_inputs
   set_input_delay {*}$core_clock -min 0 $test_inputs
+  set_input_delay {*}$ring_clock -max 0 $test_inputs -add_delay
+  set_input_delay {*}$ring_clock -min 0 $test_inputs -add_delay
+  # the ring clock's own timing above covers their ring-side loads
+  set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks ring_clk]
+  # the same for the core side
+  set_false_path -from [get_clocks ring_clk] -through $test_inputs -to [get_clocks core_clk]
+  # They settle over a shift cycle of 10 ns, eight core periods.
+  set_multicycle_path 8 -setup -from $test_inputs
+  # hold stays at the launch edge
+  set_multicycle_path 7 -hold -from $test_inputs
 }
 
 # resets

@@ -28,6 +28,23 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL* ICGx2* 
 KIT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" KIT_VTS="$(KIT_VTS)"
 
+# content signatures
+# Each result depends on a signature of its inputs rather than on their dates.
+# The signature file lists the hash of every input file and the settings, and
+# is rewritten only when that list changes, so a stage is redone when an
+# input's content changes, and a touched or identically rebuilt input costs
+# nothing downstream. A missing input stops the build.
+# $(call signature,FILES,SETTINGS)
+signature = { sha256sum $(1) && echo '$(strip $(2))'; } > $@.new && \
+	{ cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+FORCE:
+
+# Signatures made by pattern rules would else be removed as intermediate files.
+.NOTINTERMEDIATE: $(BUILD_DIR)/%/synth.sig $(BUILD_DIR)/jloc_walker/views_%.sig
+.PRECIOUS: $(BUILD_DIR)/%/synth.sig $(BUILD_DIR)/jloc_walker/views_%.sig
+
 # synthesis of a level: $(BUILD_DIR)/LEVEL/synth.v
 # Per level, SYNTH_SDC_LEVEL names the constraints, SYNTH_BLACKBOXES_LEVEL the
 # hardened blocks and SYNTH_LIBS_LEVEL their timing views.
@@ -35,8 +52,11 @@ RTL_FILE_LIST ?= rtl/files.f
 RTL_SOURCES = $(RTL_FILE_LIST) $(wildcard rtl/*.sv rtl/*/*.sv rtl/*.f rtl/*/*.f macros/*.v)
 SYNTH_EFFORT ?= medium
 
-$(BUILD_DIR)/%/synth.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(BUILD_DIR)/%/synth.sig: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
+	@$(call signature,$(filter-out FORCE,$^) $(SYNTH_LIBS_$*),$(LIBS_SLOW) $(SYNTH_SDC_$*) $(SYNTH_BLACKBOXES_$*) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(CELL_LEFS))
+
+$(BUILD_DIR)/%/synth.v: $(BUILD_DIR)/%/synth.sig
 	DESIGN=$* FILE_LIST=$(RTL_FILE_LIST) SDC_FILE=$(or $(SYNTH_SDC_$*),constraints/$*.sdc) \
 	LIB_FILES="$(LIBS_SLOW) $(SYNTH_LIBS_$*)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
 	DONT_USE="$(DONT_USE_CELLS)" BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -45,28 +65,43 @@ $(BUILD_DIR)/%/synth.v: $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth
 # walker back end
 WALKER = $(BUILD_DIR)/jloc_walker
 WALKER_SDC = constraints/jloc_walker.sdc
-WALKER_COMMON = $(wildcard flow/lib/*.tcl) flow/walker/setup.tcl $(wildcard constraints/*.sdc)
+WALKER_COMMON = $(wildcard flow/lib/*.tcl) flow/walker/setup.tcl constraints/clocks.sdc $(WALKER_SDC) constraints/jloc_walker_views.sdc
 WALKER_ENV = $(KIT_ENV) DESIGN=jloc_walker RESULTS=$(WALKER) SDC_FILE=$(WALKER_SDC)
+walker_inputs = $(filter-out FORCE,$^) $(WALKER_COMMON)
 
-$(WALKER)/2_floorplan.odb: $(WALKER)/synth.v $(WALKER_COMMON) flow/walker/floorplan.tcl flow/walker/pdn.tcl flow/walker/scan.tcl
+$(WALKER)/2_floorplan.sig: $(WALKER)/synth.v flow/walker/floorplan.tcl flow/walker/pins.tcl flow/walker/pdn.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/2_floorplan.odb: $(WALKER)/2_floorplan.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/floorplan.tcl,$(WALKER)/2_floorplan.log)
 
-$(WALKER)/3_1_gplace.odb: $(WALKER)/2_floorplan.odb $(WALKER_COMMON) flow/walker/place.tcl flow/walker/scan.tcl
+$(WALKER)/3_1_gplace.sig: $(WALKER)/2_floorplan.odb flow/walker/place.tcl flow/walker/scan.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/3_1_gplace.odb: $(WALKER)/3_1_gplace.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/place.tcl,$(WALKER)/3_1_gplace.log)
 
-$(WALKER)/3_place.odb: $(WALKER)/3_1_gplace.odb $(WALKER_COMMON) flow/walker/legalize.tcl
+$(WALKER)/3_place.sig: $(WALKER)/3_1_gplace.odb flow/walker/legalize.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/3_place.odb $(WALKER)/3_place.def &: $(WALKER)/3_place.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/legalize.tcl,$(WALKER)/3_place.log)
 
-$(WALKER)/4_cts.odb: $(WALKER)/3_place.odb $(WALKER_COMMON) flow/walker/clock.tcl
+$(WALKER)/4_cts.sig: $(WALKER)/3_place.odb flow/walker/clock.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/4_cts.odb: $(WALKER)/4_cts.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/clock.tcl,$(WALKER)/4_cts.log)
 
-$(WALKER)/5_route.odb: $(WALKER)/4_cts.odb $(WALKER_COMMON) flow/walker/route.tcl
+$(WALKER)/5_route.sig: $(WALKER)/4_cts.odb flow/walker/route.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/5_route.odb: $(WALKER)/5_route.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/route.tcl,$(WALKER)/5_route.log)
 
-$(WALKER)/6_eco.odb: $(WALKER)/5_route.odb $(WALKER_COMMON) flow/walker/eco.tcl
+$(WALKER)/6_eco.sig: $(WALKER)/5_route.odb flow/walker/eco.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/6_eco.odb: $(WALKER)/6_eco.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/eco.tcl,$(WALKER)/6_eco.log)
 
-$(WALKER)/jloc_walker.def: $(WALKER)/6_eco.odb $(WALKER_COMMON) flow/walker/final.tcl
+$(WALKER)/7_final.sig: $(WALKER)/6_eco.odb flow/walker/final.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV))
+$(WALKER)/7_final.odb $(WALKER)/jloc_walker.def $(WALKER)/jloc_walker.v &: $(WALKER)/7_final.sig
 	$(WALKER_ENV) $(call run_pnr,flow/walker/final.tcl,$(WALKER)/7_final.log)
 
 # GDS merge of the final DEF with the cells' layouts. The macros of the kit
@@ -77,24 +112,37 @@ KIT_GDS = $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 $(WALKER)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(WALKER)/jloc_walker.gds: $(WALKER)/jloc_walker.def $(WALKER)/klayout.lyt
+$(WALKER)/gds.sig: $(WALKER)/jloc_walker.def $(WALKER)/klayout.lyt $(KIT_GDS) $(FLOW_HOME)/util/def2stream.py FORCE
+	@$(call signature,$(filter-out FORCE,$^),)
+$(WALKER)/jloc_walker.gds: $(WALKER)/gds.sig
 	GDS_ALLOW_EMPTY='fake(ram7|regfile)_.*' klayout -zz -rd design_name=jloc_walker \
 	  -rd in_def=$(WALKER)/jloc_walker.def -rd in_files="$(KIT_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(WALKER)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(WALKER)/7_gds.log 2>&1 || { tail -20 $(WALKER)/7_gds.log; exit 1; }
 
-# one timing view per corner, each in a session of its own
-$(WALKER)/jloc_walker_%.lib: $(WALKER)/6_eco.odb $(WALKER_COMMON) flow/walker/views.tcl
+# hand-off views of the final database, one timing view per corner, each in
+# a session of its own; the slow corner's session also writes the abstract
+$(WALKER)/views_%.sig: $(WALKER)/7_final.odb flow/walker/views.tcl FORCE
+	@$(call signature,$(walker_inputs),$(WALKER_ENV) $*)
+$(WALKER)/jloc_walker_%.lib: $(WALKER)/views_%.sig
 	$(WALKER_ENV) VIEW_CORNER=$* CORNERS=$* $(call run_pnr,flow/walker/views.tcl,$(WALKER)/8_views_$*.log)
+$(WALKER)/jloc_walker.lef: $(WALKER)/jloc_walker_slow.lib ;
+
+# layout picture for the run records
+$(WALKER)/jloc_walker.png: $(WALKER)/jloc_walker.gds flow/walker/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd png=$@ -r flow/walker/picture.py > $(WALKER)/picture.log 2>&1 || { tail -20 $(WALKER)/picture.log; exit 1; }
 
 # equivalence of the netlist after global placement with the RTL
-$(WALKER)/equiv.ok: $(WALKER)/3_1_gplace.odb
+$(WALKER)/equiv.sig: $(WALKER)/synth.v $(WALKER)/3_1_gplace.odb tools/equiv.sh FORCE
+	@$(call signature,$(filter-out FORCE,$^) $(WALKER)/reference.v $(WALKER)/3_1_gplace.v,$(LIBS_SLOW))
+$(WALKER)/equiv.ok: $(WALKER)/equiv.sig
 	LIB_FILES="$(LIBS_SLOW)" EQUIV_CLOCKS="core_clk ring_clk" EQUIV_CONSTANTS="scan_en=0 test_mode=0" \
 	EQUIV_HINTS=$(WALKER)/hints \
 	$(call run_equiv,$(WALKER)/reference.v,$(WALKER)/3_1_gplace.v,jloc_walker,$(WALKER)/equiv,$(WALKER)/equiv.log)
 	touch $@
 
-.PHONY: walker-synth walker-floorplan walker-gplace walker-place walker-cts walker-route walker-eco walker-gds walker-views ci-walker
+.PHONY: walker-synth walker-floorplan walker-gplace walker-place walker-cts walker-route walker-eco walker-gds walker-views walker-picture
 walker-synth: $(WALKER)/synth.v
 walker-floorplan: $(WALKER)/2_floorplan.odb
 walker-gplace: $(WALKER)/3_1_gplace.odb
@@ -103,9 +151,16 @@ walker-cts: $(WALKER)/4_cts.odb
 walker-route: $(WALKER)/5_route.odb
 walker-eco: $(WALKER)/6_eco.odb
 walker-gds: $(WALKER)/jloc_walker.gds
-walker-views: $(WALKER)/jloc_walker_slow.lib $(WALKER)/jloc_walker_fast.lib
+walker-views: $(WALKER)/jloc_walker_slow.lib $(WALKER)/jloc_walker_fast.lib $(WALKER)/jloc_walker.lef
+walker-picture: $(WALKER)/jloc_walker.png
 
 # CI: the walker through global placement, whose checks stop on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply, then equivalence of its netlist with the RTL
+.PHONY: ci-walker ci-walker-early
 ci-walker: $(WALKER)/equiv.ok
+
+# sign-off's early checks (constraints in every mode and corner, taps) on
+# the placed walker
+ci-walker-early: $(WALKER)/3_place.def
+	signoff run signoff/jloc_walker.toml --early $< -j $(TOOL_THREADS) --out $(BUILD_DIR)/signoff/ci_walker_early

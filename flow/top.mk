@@ -1,33 +1,136 @@
-# Top level back end: synthesis through global route, and the floorplan check.
+# Top level back end: synthesis through GDS, the floorplan check and the early sign-off
 # Included by the top Makefile after tools/tools.mk and flow/flow.mk.
 
 TOP = $(BUILD_DIR)/jloc_top
 TOP_SDC ?= constraints/jloc_top.sdc
 TOP_NETLIST ?= $(TOP)/synth.v
-TOP_WALKER_LEF ?= $(BUILD_DIR)/jloc_walker/jloc_walker.lef
-TOP_WALKER_LIB_SLOW ?= $(BUILD_DIR)/jloc_walker/jloc_walker_slow.lib
-TOP_WALKER_LIB_FAST ?= $(BUILD_DIR)/jloc_walker/jloc_walker_fast.lib
 OPENROAD ?= openroad
+
+# hardened walker
+# A top build works on its own copy of the walker's hand-off files, taken
+# whenever they change, so that a walker rebuilt during a top run cannot mix
+# two walkers in one top layout. The walker's files are named as
+# prerequisites only while missing, so a top step never reruns the walker's
+# stages.
+TOP_WALKER = $(TOP)/walker
+WALKER_HANDOFF = $(WALKER)/jloc_walker.lef $(WALKER)/jloc_walker.gds $(WALKER)/jloc_walker_slow.lib \
+	$(WALKER)/jloc_walker_fast.lib $(WALKER)/7_final.odb
+TOP_WALKER_LEF = $(TOP_WALKER)/jloc_walker.lef
+TOP_WALKER_GDS = $(TOP_WALKER)/jloc_walker.gds
+TOP_WALKER_LIB_SLOW = $(TOP_WALKER)/jloc_walker_slow.lib
+TOP_WALKER_LIB_FAST = $(TOP_WALKER)/jloc_walker_fast.lib
+TOP_WALKER_LIB_TYPICAL = $(TOP_WALKER)/jloc_walker_typical.lib
+TOP_WALKER_FILES = $(TOP_WALKER_LEF) $(TOP_WALKER_GDS) $(TOP_WALKER_LIB_SLOW) $(TOP_WALKER_LIB_FAST) $(TOP_WALKER_LIB_TYPICAL)
+missing = $(filter-out $(wildcard $(1)),$(1))
+
+# $(call top_signature,FILES,SETTINGS): a stage is redone when the content of
+# its inputs or its settings change
+top_signature = @mkdir -p $(@D); { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: TOP_FORCE
+TOP_FORCE:
+
+$(TOP_WALKER)/copy.sig: $(call missing,$(WALKER_HANDOFF)) TOP_FORCE
+	$(call top_signature,$(WALKER_HANDOFF),)
+$(TOP_WALKER)/7_final.odb: $(TOP_WALKER)/copy.sig
+	cp $(WALKER_HANDOFF) $(@D)/
+
+# The walker flow writes slow and fast views only, and sign-off also times the
+# typical corner. This view is written from the copy of the walker's final
+# database by the walker's own view script.
+$(TOP_WALKER)/typical.sig: $(TOP_WALKER)/7_final.odb flow/walker/views.tcl constraints/jloc_walker_views.sdc TOP_FORCE
+	$(call top_signature,$(filter-out TOP_FORCE,$^) $(WALKER_COMMON),)
+$(TOP_WALKER_LIB_TYPICAL): $(TOP_WALKER)/typical.sig
+	$(WALKER_ENV) RESULTS=$(@D) LIBS_TYPICAL="$(call kit_libs,TT) $(MACRO_LIBS)" VIEW_CORNER=typical CORNERS=typical \
+		$(call run_pnr,flow/walker/views.tcl,$(@D)/views_typical.log)
+$(filter-out $(TOP_WALKER_LIB_TYPICAL),$(TOP_WALKER_FILES)): $(TOP_WALKER)/7_final.odb ;
 
 # synthesis keeps the walkers as hardened blocks
 SYNTH_SDC_jloc_top = $(TOP_SDC)
 SYNTH_BLACKBOXES_jloc_top = jloc_walker
-SYNTH_LIBS_jloc_top = $(wildcard $(TOP_WALKER_LIB_SLOW))
+SYNTH_LIBS_jloc_top = $(TOP_WALKER_LIB_SLOW)
+$(TOP)/synth.sig: $(TOP_WALKER_LIB_SLOW)
 
-TOP_SCRIPTS = flow/top/setup.tcl flow/top/settings.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
+TOP_COMMON = flow/top/setup.tcl flow/top/settings.tcl $(wildcard flow/lib/*.tcl) $(wildcard constraints/*.sdc)
 TOP_ENV = $(KIT_ENV) DESIGN=jloc_top RESULTS=$(TOP) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
-	WALKER_LEF=$(TOP_WALKER_LEF) WALKER_LIB_SLOW=$(wildcard $(TOP_WALKER_LIB_SLOW)) \
-	WALKER_LIB_FAST=$(wildcard $(TOP_WALKER_LIB_FAST))
+	WALKER_LEF=$(TOP_WALKER_LEF) WALKER_LIB_SLOW=$(TOP_WALKER_LIB_SLOW) WALKER_LIB_FAST=$(TOP_WALKER_LIB_FAST)
+top_inputs = $(filter-out TOP_FORCE,$^) $(TOP_COMMON)
 
-$(TOP)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_WALKER_LEF) $(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/grid.tcl
-	@mkdir -p $(@D)
+# stages
+$(TOP)/2_floorplan.sig: $(TOP_NETLIST) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/grid.tcl \
+		$(TOP_WALKER_FILES) TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sig
 	$(TOP_ENV) $(call run_pnr,flow/top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/place.tcl
+$(TOP)/3_place.sig: $(TOP)/2_floorplan.odb flow/top/place.tcl flow/top/pin_stage.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.sig
 	$(TOP_ENV) $(call run_pnr,flow/top/place.tcl,$(TOP)/3_place.log)
 
-$(TOP)/4_groute.odb: $(TOP)/3_place.odb $(TOP_SCRIPTS) flow/top/groute.tcl
-	$(TOP_ENV) $(call run_pnr,flow/top/groute.tcl,$(TOP)/4_groute.log)
+$(TOP)/4_cts.sig: $(TOP)/3_place.odb flow/top/clock.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sig
+	$(TOP_ENV) $(call run_pnr,flow/top/clock.tcl,$(TOP)/4_cts.log)
+
+$(TOP)/5_1_groute.sig: $(TOP)/4_cts.odb flow/top/groute.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sig
+	$(TOP_ENV) $(call run_pnr,flow/top/groute.tcl,$(TOP)/5_1_groute.log)
+
+$(TOP)/5_route.sig: $(TOP)/5_1_groute.odb flow/top/route.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/5_route.odb: $(TOP)/5_route.sig
+	$(TOP_ENV) $(call run_pnr,flow/top/route.tcl,$(TOP)/5_route.log)
+
+$(TOP)/6_eco.sig: $(TOP)/5_route.odb flow/top/eco.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/6_eco.odb: $(TOP)/6_eco.sig
+	$(TOP_ENV) $(call run_pnr,flow/top/eco.tcl,$(TOP)/6_eco.log)
+
+$(TOP)/7_final.sig: $(TOP)/6_eco.odb flow/top/final.tcl TOP_FORCE
+	$(call top_signature,$(top_inputs),$(TOP_ENV))
+$(TOP)/7_final.odb $(TOP)/jloc_top.def $(TOP)/jloc_top.v &: $(TOP)/7_final.sig
+	$(TOP_ENV) $(call run_pnr,flow/top/final.tcl,$(TOP)/7_final.log)
+
+# GDS merge of the final DEF with the cells' and the walker's layouts. The
+# kit's macros have no layout and stay empty.
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_WALKER_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP)/gds.sig: $(TOP)/jloc_top.def $(TOP)/klayout.lyt $(KIT_GDS) $(FLOW_HOME)/util/def2stream.py $(TOP_WALKER_GDS) TOP_FORCE
+	$(call top_signature,$(filter-out TOP_FORCE,$^),)
+$(TOP)/jloc_top.gds: $(TOP)/gds.sig
+	GDS_ALLOW_EMPTY='fake(ram7|regfile)_.*' klayout -zz -rd design_name=jloc_top \
+	  -rd in_def=$(TOP)/jloc_top.def -rd in_files="$(KIT_GDS) $(TOP_WALKER_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/7_gds.log 2>&1 || { tail -20 $(TOP)/7_gds.log; exit 1; }
+
+# picture of the final layout
+$(TOP)/jloc_top.png: $(TOP)/jloc_top.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_WALKER_LEF)" DEF_FILE=$< IMAGE_FILE=$@ \
+		$(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
+.PHONY: top-walker top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture
+top-walker: $(TOP_WALKER_FILES)
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-groute: $(TOP)/5_1_groute.odb
+top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/6_eco.odb
+top-final: $(TOP)/jloc_top.def
+top-gds: $(TOP)/jloc_top.gds
+top-picture: $(TOP)/jloc_top.png
+
+# early sign-off of the top: constraints in every mode and corner, on the
+# synthesized netlist, which a clean build reaches in a few minutes
+.PHONY: ci-top-early
+ci-top-early: $(TOP_NETLIST) $(TOP_WALKER_FILES)
+	signoff run signoff/jloc_top.toml --early $(TOP_NETLIST) -j $(TOOL_THREADS) --out $(BUILD_DIR)/signoff/top_early
 
 # floorplan and scan check of the placed top
 CHECK_TOP_ENV = CHECK_LEVEL=jloc_top CHECK_SETTINGS=flow/top/settings.tcl \
@@ -35,32 +138,28 @@ CHECK_TOP_ENV = CHECK_LEVEL=jloc_top CHECK_SETTINGS=flow/top/settings.tcl \
 check_floorplan = $(OPENROAD) -threads $(TOOL_THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 CHECK_INPUTS = scripts/check_floorplan.tcl scripts/floorplan_targets.tcl
 
-$(TOP)/check_floorplan.log: $(TOP)/3_place.odb $(CHECK_INPUTS) flow/top/settings.tcl signoff/jloc_top.limits.toml
+$(TOP)/check_floorplan.log: $(TOP)/3_place.def $(CHECK_INPUTS) flow/top/settings.tcl signoff/jloc_top.limits.toml
 	$(CHECK_TOP_ENV) CHECK_DEF=$(TOP)/3_place.def $(check_floorplan) > $@.new 2>&1 \
 		|| { grep -E '^(PASS|FAIL|INFO) ' $@.new; exit 1; }
 	mv $@.new $@
 	grep -E '^(PASS|FAIL|INFO) ' $@
 
 # The check must fail on a turned macro and on a setting that routes signals above M7.
-$(TOP)/negative/turned.log: $(TOP)/3_place.odb $(CHECK_INPUTS) flow/top/settings.tcl
+$(TOP)/negative/turned.log: $(TOP)/3_place.def $(CHECK_INPUTS) flow/top/settings.tcl
 	@mkdir -p $(@D)
-	sed -E '0,/^(    - \S+ fakeregfile_128x64 .*\) )N ;$$/s//\1W ;/' $(TOP)/3_place.def > $(@D)/turned.def
+	sed -E '0,/^(    - \S+ fakeregfile_128x64 .*\) )FN ;$$/s//\1W ;/' $(TOP)/3_place.def > $(@D)/turned.def
 	grep -q '^    - \S* fakeregfile_128x64 .*) W ;$$' $(@D)/turned.def
 	! $(CHECK_TOP_ENV) CHECK_DEF=$(@D)/turned.def $(check_floorplan) > $@ 2>&1
 	grep '^FAIL  macro orientation .* R90' $@
 
-$(TOP)/negative/layer.log: $(TOP)/3_place.odb $(CHECK_INPUTS) flow/top/settings.tcl
+$(TOP)/negative/layer.log: $(TOP)/3_place.def $(CHECK_INPUTS) flow/top/settings.tcl
 	@mkdir -p $(@D)
 	sed 's/^set signal_layers M2-M7$$/set signal_layers M2-M8/' flow/top/settings.tcl > $(@D)/settings.tcl
 	grep -q '^set signal_layers M2-M8$$' $(@D)/settings.tcl
 	! $(CHECK_TOP_ENV) CHECK_SETTINGS=$(@D)/settings.tcl CHECK_DEF=$(TOP)/3_place.def $(check_floorplan) > $@ 2>&1
 	grep '^FAIL  routing layers .*settings end at M8' $@
 
-.PHONY: top-synth top-floorplan top-place top-groute check-floorplan check-floorplan-negative
-top-synth: $(TOP)/synth.v
-top-floorplan: $(TOP)/2_floorplan.odb
-top-place: $(TOP)/3_place.odb
-top-groute: $(TOP)/4_groute.odb
+.PHONY: check-floorplan check-floorplan-negative
 check-floorplan: $(TOP)/check_floorplan.log
 check-floorplan-negative: $(TOP)/negative/turned.log $(TOP)/negative/layer.log
 

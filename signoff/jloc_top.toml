@@ -119,6 +119,43 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# The interval's bit 63 is reserved, and a sample word holds its position in
+# bits 34:0, so these inputs reach no register.
+[[allow]]
+what = "unread_input"
+names = ["ivl_data[63]", "mem_s_rsp_data[35]", "mem_s_rsp_data[36]", "mem_s_rsp_data[37]", "mem_s_rsp_data[38]", "mem_s_rsp_data[39]", "mem_s_rsp_data[40]", "mem_s_rsp_data[41]", "mem_s_rsp_data[42]", "mem_s_rsp_data[43]", "mem_s_rsp_data[44]", "mem_s_rsp_data[45]", "mem_s_rsp_data[46]", "mem_s_rsp_data[47]", "mem_s_rsp_data[48]", "mem_s_rsp_data[49]", "mem_s_rsp_data[50]", "mem_s_rsp_data[51]", "mem_s_rsp_data[52]", "mem_s_rsp_data[53]", "mem_s_rsp_data[54]", "mem_s_rsp_data[55]", "mem_s_rsp_data[56]", "mem_s_rsp_data[57]", "mem_s_rsp_data[58]", "mem_s_rsp_data[59]", "mem_s_rsp_data[60]", "mem_s_rsp_data[61]", "mem_s_rsp_data[62]", "mem_s_rsp_data[63]"]
+reason = "reserved interval bit and the unused upper bits of the sample word"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset asserts asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2", "u_ring_reset_core_sync.stage1", "u_ring_reset_core_sync.stage2"]
+reason = "the ring reset is released through a synchronizer on each clock; the core copy keeps the epoch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.enable", "u_node.snapshot_request", "u_node.snapshot_ack", "u_node.status_core"]
+reason = "engine enable, snapshot handshake and status bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.snapshot"]
+to = ["u_node.u_stage.out_data"]
+reason = "snapshot registers hold still while the synchronized acknowledge says they are ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.text_length", "u_node.sample_base"]
+to = ["u_engine.text_length_shadow", "u_engine.sample_base_shadow"]
+reason = "configuration is static while the engine is enabled and is copied at the synchronized enable's rise"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

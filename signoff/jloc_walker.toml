@@ -31,7 +31,7 @@ model = ["macros/fakeram7_64x28.v"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-# walker's own port budgets, derived in the walker port budget document
+# the walker's own port budgets, as derived in Walker port budgets
 [[timing.port]]
 name = "walk_*"
 input_ns = [0.0, 0.75]

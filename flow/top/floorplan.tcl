@@ -60,20 +60,14 @@ foreach walker $walkers {
 }
 
 # top macros
-# Each end column holds its macros in a stack, pins facing the middle of the band.
-set column_y(west) [expr {$die_y0 + $core_margin + $macro_edge_space}]
-set column_y(east) $column_y(west)
-foreach {wrapper side orientation} $macro_columns {
+# The register files stand in a row at the west end of the band, each turned
+# so that its pin edge faces east into a channel that opens to the band.
+set macro_x [expr {$die_x0 + $core_margin + $macro_edge_space}]
+set macro_y [snap [expr {$die_y0 + $core_margin + $macro_edge_space}]]
+foreach {wrapper orientation} $macro_row {
     set inst [macro_of $wrapper]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    if {$side eq "west"} {
-        set x [snap [expr {$die_x0 + $core_margin + $macro_edge_space}]]
-    } else {
-        set x [snap [expr {$die_x1 - $core_margin - $macro_edge_space - $width}]]
-    }
-    place_macro -macro_name [$inst getName] -location [list $x [snap $column_y($side)]] -orientation $orientation -exact
-    set column_y($side) [expr {$column_y($side) + $height + $macro_gap}]
+    place_macro -macro_name [$inst getName] -location [list [snap $macro_x] $macro_y] -orientation $orientation -exact
+    set macro_x [expr {$macro_x + [[$inst getMaster] getWidth] / double($dbu) + $macro_channel}]
 }
 
 # halos

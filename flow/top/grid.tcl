@@ -35,7 +35,7 @@ add_pdn_connect -grid walkers -layers {M6 M7} -cut_pitch 0.078
 
 # register files: M4 supply pins meet their own M5 straps
 set regfile_masters {}
-foreach {wrapper side orientation} $macro_columns {
+foreach {wrapper orientation} $macro_row {
     lappend regfile_masters [[[macro_of $wrapper] getMaster] getName]
 }
 define_pdn_grid -name regfiles -macro -cells [lsort -unique $regfile_masters] -voltage_domains CORE \

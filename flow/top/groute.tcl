@@ -1,12 +1,22 @@
-# Top global route of the placed design, with the band's congestion across the middle cut
+# Top global route behind the clock tree, its repairs, and the band's
+# congestion across the middle cut
 
 source [file join [file dirname [info script]] setup.tcl]
-load_step $results/3_place.odb
+load_step $results/4_cts.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -guide_file $results/4_groute.guide -congestion_report_file $results/4_groute_congestion.rpt \
-    -allow_congestion -verbose
+global_route -congestion_report_file $results/5_1_groute_congestion.rpt -allow_congestion -verbose
+
+# repairs on global routes
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_groute
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+write_guides $results/5_1_groute.guide
 
 # middle cut
 # Every guide that spans the die's middle line inside the band is one wire across the cut.
@@ -24,7 +34,7 @@ foreach inst [$block getInsts] {
 set band_low [expr {$band_low + round($band_cut_margin * $dbu)}]
 set band_high [expr {$band_high - round($band_cut_margin * $dbu)}]
 
-set guides [open $results/4_groute.guide]
+set guides [open $results/5_1_groute.guide]
 set net ""
 set crossings [dict create]
 set crossing_nets 0
@@ -48,7 +58,7 @@ while {[gets $guides line] >= 0} {
 }
 close $guides
 
-set cut [open $results/4_groute_middle.rpt w]
+set cut [open $results/5_1_groute_middle.rpt w]
 puts $cut [format "middle cut at x = %.1f um, band %.1f to %.1f um" [expr {$middle / double($dbu)}] \
                [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}]]
 puts $cut [format "%-6s %8s %8s %8s %8s" layer wires tracks usable use%]
@@ -100,13 +110,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
 puts $cut [format "%-6s %8d %8s %8d %8.0f" all $total_wires "" $total_usable [expr {100.0 * $total_wires / max(1, $total_usable)}]]
 puts $cut "nets across the cut: $crossing_nets"
 close $cut
-puts [exec cat $results/4_groute_middle.rpt]
+puts [exec cat $results/5_1_groute_middle.rpt]
 
 # timing on global routes
 estimate_parasitics -global_routing
+check_top_constraints $asynchronous_inputs
 report_worst_slack -max
+report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-    > $results/4_groute_setup.rpt
+report_design_area
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
+    > $results/5_1_groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded > $results/5_1_groute_hold.rpt
 
-save_step 4_groute
+save_step 5_1_groute

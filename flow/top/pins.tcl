@@ -81,7 +81,8 @@ proc track_grid {layer direction} {
     return [list [lindex [$grid getGridPatternY 0] 0] [lindex [$grid getGridPatternY 0] 2]]
 }
 
-# Pins are spread evenly between the edge margins and put on the nearest track of their layer.
+# Pins are spread evenly between the edge margins and put on the nearest track of their layer,
+# in the layer's own pin size, since a wider pin breaks its width table.
 proc spread_pins {ports layer axis low high fixed} {
     lassign [track_grid $layer $axis] origin pitch
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -91,17 +92,14 @@ proc spread_pins {ports layer axis low high fixed} {
     if {$step < 2.0} {
         error "[llength $ports] pins do not fit on $layer between $low and $high um"
     }
-    set width [expr {2 * [[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
     set index 0
     foreach port $ports {
         set track [expr {$first + int(round($index * $step))}]
         set along [expr {($origin + $track * $pitch) / double($dbu)}]
         if {$axis eq "x"} {
-            place_pin -pin_name $port -layer $layer -location [list $along [expr {$fixed + $::pin_depth / 2}]] \
-                -pin_size [list $width $::pin_depth]
+            place_pin -pin_name $port -layer $layer -location [list $along $fixed] -force_to_die_boundary
         } else {
-            place_pin -pin_name $port -layer $layer -location [list [expr {$fixed + $::pin_depth / 2}] $along] \
-                -pin_size [list $::pin_depth $width]
+            place_pin -pin_name $port -layer $layer -location [list $fixed $along] -force_to_die_boundary
         }
         incr index
     }

@@ -14,20 +14,22 @@ set walker_master jloc_walker
 set walker_channel 12.0
 set walker_halo 2.0
 
-# top macros by wrapper, upright in the end columns of the band
+# top macros by wrapper, upright in a row at the west end of the band
+# A register file's pins sit on its west edge, and turned (MY) they face the
+# channel east of it. Unturned (R0), the router met the macro's own M4 rails at
+# every pin, so every macro is turned.
 set macro_halo 2.0
 set macro_edge_space 6.0
-set macro_gap 4.32
-set macro_columns {
-    u_queue west MY
-    u_rob0  east R0
-    u_rob1  east R0
+set macro_channel 12.0
+set macro_row {
+    u_queue MY
+    u_rob0  MY
+    u_rob1  MY
 }
 
 # pins
 set south_pin_layer M5
 set west_pin_layer M4
-set pin_depth 0.4
 
 # power grid
 set rail_width 0.018
@@ -40,10 +42,27 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # placement
+# Pin-stage cells fill the rows nearest their pins with two free sites after
+# each, which leaves room for the band's wires to leave the pin rows.
+set port_buffer BUFx2_ASAP7_75t_R
+set pin_stage_depth 30.0
+set pin_stage_spacing 2
 set asynchronous_inputs {core_rst_n ring_rst_n}
 set place_density 0.58
 set scan_chain_count 16
 set scan_chain_length 500
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_max_skew 40
+set clock_useful_skew 100
+set hold_margin_cts 10
+
+# repair margins by stage
+set hold_margin_groute 5
+set hold_margin_eco 2
 
 # routing
 set signal_layers M2-M7
@@ -51,3 +70,6 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 # The middle-cut report leaves out the band's edge rows, whose tracks serve the pins and the walkers' halo.
 set band_cut_margin 2.0
+
+# final
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -21,7 +21,21 @@ proc check_top_constraints {asynchronous} {
     with_output_to_variable output {
         check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks -no_output_delay
     }
-    set found [join [lsearch -all -inline -not -regexp [split $output "\n"] {^\[(INFO|WARNING) }] "\n"]
+    # Unread inputs (reserved and unused fields) show as unconstrained ends
+    # once their delays count from a register's clock pin.
+    set unread {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+            lappend unread [$bterm getName]
+        }
+    }
+    set found {}
+    foreach line [split $output "\n"] {
+        if {[regexp {^\[(INFO|WARNING) } $line] || [string trim $line] in $unread} continue
+        if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} continue
+        lappend found $line
+    }
+    set found [join $found "\n"]
     if {[string trim $found] ne ""} {
         error "constraints leave paths untimed:\n$found"
     }

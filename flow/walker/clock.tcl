@@ -9,36 +9,42 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins
-# The macros' clock pins leave the tree builder's view, and after the tree
-# each takes the leaf net of the nearest register on its own clock. The
-# tree builder would else balance the macros apart from the registers and
-# leave them clocked early, which costs hold buffers at every macro input.
+# The macros' clock pins leave the tree builder's view, which would else
+# balance them apart from the registers and clock them early, at the cost of
+# hold buffers on every macro input. Each clock pin carries 25 fF, so hung
+# on a register leaf it would spoil that leaf's slew. After the tree each
+# macro gets a strong buffer of its own, fed from the net that feeds the leaf
+# buffer of its nearest register, so it is clocked at the registers' depth.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  set partners {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set partners {}
     foreach other [$net getITerms] {
       set owner [$other getInst]
       if {$owner ne $inst && ![[$owner getMaster] isBlock] && [$owner findITerm SI] ne "NULL"} {
         lappend partners $owner
       }
     }
-    if {![llength $partners]} { error "no register shares the clock of [$inst getName]" }
-    lappend macro_clocks $iterm $partners
+    lappend pins $iterm
     $iterm disconnect
   }
+  if {![llength $pins]} continue
+  if {![llength $partners]} { error "no register shares the clock of [$inst getName]" }
+  lappend macro_clocks $inst $pins $partners
 }
 
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_size 24 -max_skew 80
 
-foreach {iterm partners} $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach {inst pins partners} $macro_clocks {
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach partner $partners {
@@ -49,8 +55,37 @@ foreach {iterm partners} $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+
+  # The feed is the leaf buffer's input, or the leaf itself where the tree
+  # left that clock without buffers.
+  set feed [[$best findITerm CLK] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
+  set name [string map {. _} [$inst getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins { $pin connect $net }
+
+  # beside the clock pin, outside the macro's halo
+  set halo [expr {round(($macro_halo + 0.5) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "macro clock: [$inst getName] on its own buffer, fed like [$best getName]"
 }
+global_connect
 
 # constraints against the built tree
 set_propagated_clock [all_clocks]

@@ -5,6 +5,10 @@ load_step $results/3_1_gplace.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
+
+# Every port meets a buffer of its own, so that the top sees one small
+# input load and one known driver at each pin.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
@@ -19,3 +23,4 @@ report_tns
 report_design_area
 report_cell_usage
 save_step 3_place
+write_def $results/3_place.def

@@ -5,6 +5,7 @@ load_step $results/4_cts.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M6 0.25
 
+file delete -force $results/5_congestion.rpt
 global_route -congestion_report_file $results/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup

@@ -3,7 +3,7 @@
 
 source flow/walker/setup.tcl
 set corner [setting VIEW_CORNER]
-read_db $results/6_eco.odb
+read_db $results/7_final.odb
 set ::clock_tree_built 1
 set views 1
 read_constraints constraints/jloc_walker_views.sdc
@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 
-write_abstract_lef -bloat_occupied_layers $results/jloc_walker.lef
 write_timing_model -corner $corner -library_name jloc_walker_$corner $results/jloc_walker_$corner.lib
-write_sdc $results/jloc_walker.sdc
+
+# The abstract and the constraints as read are the same for every corner,
+# so only the slow session writes them.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/jloc_walker.lef
+  write_sdc $results/jloc_walker.sdc
+}

@@ -1,0 +1,34 @@
+name,figure,value
+jloc_walker,bench_cycles,57410
+jloc_walker,bench_idle_cycles,4000
+jloc_walker,bench_idle_end_ns,25557.5
+jloc_walker,bench_idle_start_ns,20557.5
+jloc_walker,bench_lf_only_steps_per_kcycle,3590
+jloc_walker,bench_lf_steps_per_kcycle,3822
+jloc_walker,bench_one_walker_busy_steps_per_kcycle,999
+jloc_walker,bench_one_walker_end_ns,10755
+jloc_walker,bench_one_walker_index,0
+jloc_walker,bench_one_walker_other_steps_per_kcycle,37
+jloc_walker,bench_one_walker_start_ns,5755
+jloc_walker,bench_positions_per_kcycle,226
+jloc_walker,bench_short_positions_per_kcycle,1000
+jloc_walker,bench_walker0_steps_per_kcycle,958
+jloc_walker,bench_walker1_steps_per_kcycle,965
+jloc_walker,bench_walker2_steps_per_kcycle,940
+jloc_walker,bench_walker3_steps_per_kcycle,958
+jloc_walker,bench_window_cycles,12000
+jloc_walker,bench_window_end_ns,57265
+jloc_walker,bench_window_start_ns,42265
+jloc_walker,cell_area_um2,4193.28
+jloc_walker,core_area_um2,13501.1
+jloc_walker,die_area_um2,14009
+jloc_walker,excepted_endpoints,624
+jloc_walker,exceptions,8
+jloc_walker,hold_slack_ns,0.010351
+jloc_walker,max_delays_ns,1.25
+jloc_walker,period_ns,1.25
+jloc_walker,power_mw,22.8318
+jloc_walker,setup_slack_ns,0.078304
+jloc_walker,synth_cells,19702
+jloc_walker,timed_endpoints,36090
+jloc_walker,wire_length_um,194310
