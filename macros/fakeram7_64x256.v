@@ -10,6 +10,28 @@ module fakeram7_64x256 (
 
   reg [255:0] memory [0:63];
 
+  // Names are compared on their letters and digits alone, with every "u_" taken out, so that a path matches in
+  // the RTL and in a flattened netlist, whose instance names come out escaped and with prefixes.
+  function [8*256-1:0] normalized;
+    input [8*256-1:0] text;
+    integer i;
+    reg [7:0] character;
+    reg [7:0] following;
+    begin
+      normalized = 0;
+      for (i = 255; i >= 0; i = i - 1) begin
+        character = text[8*i +: 8];
+        following = (i > 0) ? text[8*(i - 1) +: 8] : 8'd0;
+        if (!(character == "u" && following == "_")) begin
+          if ((character >= "a" && character <= "z") || (character >= "A" && character <= "Z") ||
+              (character >= "0" && character <= "9")) begin
+            normalized = {normalized[8*255-1:0], character};
+          end
+        end
+      end
+    end
+  endfunction
+
   // +mbist_fault=NAME makes an instance whose path contains NAME store bit 0 as 1
   reg [8*256-1:0] fault_name;
   reg [8*256-1:0] instance_path;
@@ -25,6 +47,8 @@ module fakeram7_64x256 (
     fault_name = 0;
     if ($value$plusargs("mbist_fault=%s", fault_name)) begin
       $sformat(instance_path, "%m");
+      fault_name = normalized(fault_name);
+      instance_path = normalized(instance_path);
       name_length = 0;
       path_length = 0;
       for (k = 0; k < 256; k = k + 1) begin
