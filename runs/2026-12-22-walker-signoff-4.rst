@@ -11,7 +11,7 @@ The bench list changed again between the two runs, and the mutant check now
 runs and passes, with 26 of 30 mutants caught over all modules (86.7%, the bar
 is 85%) and 19 of 20 in control logic. Its pending row therefore failed as
 stale, and that was the only failure of the run. The gate simulation of the
-MBIST run with a fault planted in walker 2's ``u_data1`` stays open, as in
+MBIST run with a fault planted in walker 2's ``u_data1`` stayed open, as in
 sign-off 3.
 
 .. code-block:: text
@@ -23,11 +23,24 @@ sign-off 3.
    PASS  record       35 of 35 items passed
    SIGNOFF FAIL jloc_walker (not signed off): 26 passed; failed: mutants; open: gatesim
 
-The mutant row has been removed, so ``signoff/pending`` holds only the gate
-simulation row. No whole run has been made with that list, so the walker has
-no OPEN verdict on record yet. The remaining failure is for the bench and the
-macro models: the fault is planted by matching the instance path, and the
-netlists that sign-off simulates name the macro ``u_u_data1.u_macro``.
+The mutant row has been removed. After this run the macro models were
+changed to compare a fault name on its letters and digits without the ``u_``
+prefixes, so the planted fault now reaches ``u_u_data1.u_macro`` too, and the
+gate simulation row was removed as well, which leaves ``signoff/pending``
+empty. Two partial runs then passed, the mutant check with only the gate
+simulation row listed and the gate simulation with the changed models and no
+row:
+
+.. code-block:: text
+
+   signoff run signoff/jloc_walker.toml --only mutants -j 4 --out build/signoff/walker_mutants_pending
+   PASS  mutants      2 of 2 items passed
+   signoff run signoff/jloc_walker.toml --only gatesim -j 8 --out build/signoff/walker_gatesim
+   PASS  gatesim      22 of 22 items passed
+
+No whole run has been made since, so the walker has no PASS verdict on record
+yet. The bench and the macro models changed after sign-off 4, so the next
+whole run must confirm bench, coverage and mutants again.
 
 ==================  ==============
 figure              sign-off 4
