@@ -103,8 +103,42 @@ routing all run from a ``mem_w<k>_rsp_valid`` pin to the clock gates of that cha
 return-data pin registers: the RTL enables those 512 registers with the raw pin, whose
 pin stands by byte 0 at the west end, so the enable crosses the whole 580 um edge in the
 cycle that the fabric's 500 ps input budget leaves, to clock gates that sit early in the
-tree. Sign-off's timing run on the previous layout still showed 1.1 ps of setup missed
-there (``mem_w2_rsp_valid`` to ``clockgate$_419/ENA``).
+tree. Sign-off's timing run on the previous layout showed 1.1 ps of setup missed there
+(``mem_w2_rsp_valid`` to ``clockgate$_419/ENA``), and the whole run on this layout 35 ps.
+No layout change closes this for good: the RTL has to enable those registers from the
+registered valid, one cycle later, or load them on every cycle.
+
+Sign-off
+--------
+
+``signoff run signoff/jloc_top.toml -j 4 --out build/signoff/jloc_top`` (the whole run,
+started at 23:47) gave, as far as it had come when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, grid, crossings, rtl, lvs, coverage,
+         parasitics, electrical, corners, bench, macros
+   FAIL  slack        61 of 63 items passed
+         fail setup/func/SS: -0.035244 ns (at least 0), mem_w1_rsp_valid to clockgate$_164/ENA;
+              94 of 18640 endpoints miss, by 1.643 ns in all
+         fail setup/bist/SS: the same
+   ERROR power, ir    power.from_ns must be a time within the run's 71763 ns, or the name
+                      of a FIGURE that the run prints
+
+The power window named ``bench_window_start_ns`` and ``bench_window_end_ns``, where the
+top's bench prints ``window_start_ns`` and ``window_end_ns``. With that mended, ``--only
+power,ir`` (``build/signoff/top_power1``) passed power and failed the drop, with the
+worst points on the register files at the west end:
+
+.. code-block:: text
+
+   fail drop/VDD: 12.804 % (at most 1.6), 89.6 mV at u_queue.u_macro (11.236, 20.976)
+   fail drop/VSS: 4.023 % (at most 1.6), 28.2 mV at u_rob1.u_macro (51.94, 23.616)
+
+Clocks, sdc, constrained, exceptions, equivalence, gate simulation, mutants and the
+deck's DRC had not reported when this record was written. Worst hold over every mode is
++9.3 ps at FF. ``--only placement,macros,grid,routing,antenna,levels`` on the same
+layout passed routing and failed levels, because the walker's own whole run says FAIL.
 
 Pin registers after the ECO round, for the same pairs that placement found: 2,622, median
 3.19 um from their pin, 90% within 4.39 um, largest 59.8 um (``6_eco_pins.rpt``).

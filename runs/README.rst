@@ -7,21 +7,30 @@ global router's, DRC counts the markers that the kit's deck judges, and area is
 the standard-cell area without fill, taps and macros. Sign-off 3 and 4 share
 one layout.
 
-====================  =====  =========  ===  ========  ========  ===  =========  =======
-record                stage  WNS        TNS  hold      overflow  DRC  cell area  verdict
-====================  =====  =========  ===  ========  ========  ===  =========  =======
-`walker sign-off 1`_  GDS    +76.8 ps   0    +8.9 ps   1         0    4,347 um2  FAIL
-`walker sign-off 2`_  GDS    +105.9 ps  0    +9.0 ps   0         0    4,184 um2  FAIL
-`walker sign-off 3`_  GDS    +78.3 ps   0    +10.4 ps  0         0    4,193 um2  FAIL
-`walker sign-off 4`_  GDS    +78.3 ps   0    +10.4 ps  0         0    4,193 um2  FAIL
-====================  =====  =========  ===  ========  ========  ===  =========  =======
+====================  =====  =========  ========  ========  ========  ==========  =========  =======
+record                stage  WNS        TNS       hold      overflow  DRC         cell area  verdict
+====================  =====  =========  ========  ========  ========  ==========  =========  =======
+`walker sign-off 1`_  GDS    +76.8 ps   0         +8.9 ps   1         0           4,347 um2  FAIL
+`walker sign-off 2`_  GDS    +105.9 ps  0         +9.0 ps   0         0           4,184 um2  FAIL
+`walker sign-off 3`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`walker sign-off 4`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`top pin stage`_      place  +24.1 ps   0         +2.8 ps   \-        \-          \-         \-
+`top route`_          GDS    -35.2 ps   -1.64 ns  +9.3 ps   0         see record  6,950 um2  FAIL
+====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _walker sign-off 1: 2026-12-22-walker-signoff-1.rst
 .. _walker sign-off 2: 2026-12-22-walker-signoff-2.rst
 .. _walker sign-off 3: 2026-12-22-walker-signoff-3.rst
 .. _walker sign-off 4: 2026-12-22-walker-signoff-4.rst
+.. _top pin stage: 2026-12-22-top-pin-stage.rst
+.. _top route: 2026-12-22-top-route.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 and 4 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
+The top's pin-stage row gives the flow's own placed figures, since no sign-off
+ran on that layout. In the top's route row 52 gcell edges stand over the
+router's adjusted capacity, all with free tracks, and its record gives the deck's
+DRC verdict. ``2026-12-22-top-layout.png`` shows the top of
+the route record (``make top-picture``, from ``flow/top/picture.tcl``).
 ``signoff.csv`` holds the figures of the last whole run made with
 ``--record``, which the record check compares with every later run.

@@ -164,8 +164,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
-from_ns = "bench_window_start_ns"
-to_ns = "bench_window_end_ns"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 # Each bump sits where its rail's M9 and M8 straps cross, 50 um apart on each
 # rail and offset by 25 um between the rails. Its 16 um pad meets the M9
 # strap below it, taken as three feed points 7 um apart.
