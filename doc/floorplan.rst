@@ -58,23 +58,26 @@ Top outline
      - R0
      - south, west, east
    * - ``u_queue`` (64x64)
-     - 6.8, 30.0
+     - 7.056, 7.056
      - 8.36 x 28.0
      - MY
      - east
    * - ``u_rob0`` (128x64)
-     - 536.8, 10.0
+     - 27.4, 7.056
      - 8.36 x 33.6
-     - R0
-     - west
+     - MY
+     - east
    * - ``u_rob1`` (128x64)
-     - 536.8, 46.0
+     - 47.8, 7.056
      - 8.36 x 33.6
-     - R0
-     - west
+     - MY
+     - east
 
-Macros take only R0, R180, MX and MY. The kit's macros have every pin on their west edge, so the queue is mirrored (MY) to
-face east along the band and the reorder-buffer banks stay in R0 to face west. Each macro has a 2 um keep-out on every side.
+Macros take only R0, R180, MX and MY. The kit's macros have every pin on their west edge, so all three are mirrored (MY) and
+stand in a row at the west end of the band, each pin edge facing east into a 12 um channel that opens to the band. The
+reorder-buffer banks first stood unturned in the east column, and the router then left 661 violations at their pins, where
+it met the macro's own M4 rails; turned, they route clean (run record *Top: clock tree, routing, ECO round and GDS*). Each
+macro has a 2 um keep-out on every side.
 The band reaches from the core's lower edge to the walker row at y 85.056. The first global route, made with a stand-in
 walker abstract, used 59% of the horizontal tracks across the middle cut (*Design review*, DR-9), and the route on the
 routed walker confirms the height or changes it. A change moves the walkers' row north and the die's north edge with it, and the die then widens by three times the change
@@ -92,18 +95,18 @@ Regions
      - contents
    * - west column
      - x 0 to 22.1, full height
-     - clock entry, reset synchronizers, top MBIST control and ``u_queue`` in the band part, ring pin registers and ring node 0
+     - clock entry, reset synchronizers, top MBIST control, ring pin registers and ring node 0
        beside walker 0
    * - band
      - x 22.1 to 566.7, y 0 to 85.1
-     - pin stage in a strip along the south edge, the dispatcher, engine control, sample unit and reorder-buffer control in the
+     - the three register files in a row at its west end, pin stage in a strip along the south edge, the dispatcher, engine control, sample unit and reorder-buffer control in the
        middle, return buses on M4 and M6
    * - channels
      - 11.98 um between walkers
      - the ring hop from each walker's east edge to the next one's west edge, ring clock and reset, power straps
    * - east column
      - x 566.7 to 588.8, full height
-     - ``u_rob0`` and ``u_rob1`` in the band part, the ring's return register beside walker 3
+     - the ring's return register beside walker 3
 
 The end columns stand at the die edge and separate no two blocks, so they are not channels.
 

@@ -371,8 +371,8 @@ These are the planned sizes. Sized for 53% utilization after scan insertion, the
 and the top grew with it to 588.8 by 196.3 um at the same 3:1, with the same channels and end columns and a band of about
 84 um. *Floorplan* gives the outlines as built.
 
-The band holds the pin stage along the south edge and the top logic. The three top macros stand upright in the end columns,
-the interval queue in the west and both reorder-buffer banks in the east, so no macro lies under the middle of the band.
+The band holds the pin stage along the south edge and the top logic. The three top macros stand upright and mirrored in a row
+at the west end of the band, so no macro lies under the middle of the band.
 FinFET macros may take only the orientations R0, R180, MX and MY, so turning them on their side is not an option.
 Coordinates, orientations and pin orders are in *Floorplan*.
 
@@ -424,8 +424,8 @@ the far side of the middle, and without them the cut needs 77 um. The band heigh
 across the middle, and the die height follows it. The first such route is recorded in *Design review*, DR-9 and DR-18.
 
 The end columns carry few wires. A cut through the west column at x = 12 um crosses about 45 return bits, the 49 ring wires
-and the 160 scan wires, about 250 in all. There the queue blocks M1 to M4 over 28 um of height, and the column's 184 um still
-holds over 5,000 free M4 and M6 tracks. The reorder-buffer banks in the east column see even fewer wires.
+and the 160 scan wires, about 250 in all. The three register files in a row at the west end of the band block M1 to M4 over
+at most 33.6 um of height, and the rest of the height still holds over 5,000 free M4 and M6 tracks.
 
 Pins
 ~~~~
