@@ -5,7 +5,7 @@ Each run that decided something has a record beside this file. Slack figures
 are sign-off's (setup at SS, hold at FF, worst over the modes), overflow is the
 global router's, DRC counts the markers that the kit's deck judges, and area is
 the standard-cell area without fill, taps and macros. Sign-off 3 and 4 share
-one layout.
+one layout, and so do 4 and 5.
 
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 record                stage  WNS        TNS       hold      overflow  DRC         cell area  verdict
@@ -22,6 +22,7 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _walker sign-off 2: 2026-12-22-walker-signoff-2.rst
 .. _walker sign-off 3: 2026-12-22-walker-signoff-3.rst
 .. _walker sign-off 4: 2026-12-22-walker-signoff-4.rst
+.. _walker sign-off 5: 2026-12-22-walker-signoff-5.rst
 .. _top pin stage: 2026-12-22-top-pin-stage.rst
 .. _top route: 2026-12-22-top-route.rst
 
