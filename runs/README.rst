@@ -13,11 +13,14 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 `walker sign-off 1`_  GDS    +76.8 ps   0         +8.9 ps   1         0           4,347 um2  FAIL
 `walker sign-off 2`_  GDS    +105.9 ps  0         +9.0 ps   0         0           4,184 um2  FAIL
 `walker sign-off 3`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`miss entries`_       synth  \-         \-        \-        \-        \-          \-         \-
 `walker sign-off 4`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`walker sign-off 5`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
 `top pin stage`_      place  +24.1 ps   0         +2.8 ps   \-        \-          \-         \-
 `top route`_          GDS    -35.2 ps   -1.64 ns  +9.3 ps   0         see record  6,950 um2  FAIL
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
+.. _miss entries: 2026-12-22-mshr-entries.rst
 .. _walker sign-off 1: 2026-12-22-walker-signoff-1.rst
 .. _walker sign-off 2: 2026-12-22-walker-signoff-2.rst
 .. _walker sign-off 3: 2026-12-22-walker-signoff-3.rst
@@ -26,7 +29,7 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _top pin stage: 2026-12-22-top-pin-stage.rst
 .. _top route: 2026-12-22-top-route.rst
 
-``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 and 4 on M2 to
+``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 5 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
 The top's pin-stage row gives the flow's own placed figures, since no sign-off
 ran on that layout. In the top's route row 52 gcell edges stand over the
