@@ -83,6 +83,10 @@ module jloc_top
   logic [WALKERS-1:0] rsp_valid_q;
   logic [WALKERS-1:0][MEM_TAG_W-1:0] rsp_tag_q;
   logic [WALKERS-1:0][BUCKET_BITS-1:0] rsp_data_q;
+  localparam int RSP_WINDOW = QUIET_CYCLES;
+  localparam int RSP_TIMER_W = $clog2(RSP_WINDOW);
+  logic [WALKERS-1:0][RSP_TIMER_W-1:0] rsp_timer_q;
+  logic [WALKERS-1:0] rsp_window_q;
   logic [WALKERS-1:0] walker_req_valid;
   logic [WALKERS-1:0][LINE_ADDR_W-1:0] walker_req_addr;
   logic [WALKERS-1:0][MEM_TAG_W-1:0] walker_req_tag;
@@ -242,9 +246,33 @@ module jloc_top
       end
     end
 
+    // Response window: open from the cycle after each request for RSP_WINDOW cycles. The fabric answers
+    // within 1,000 cycles of a request, so every response arrives while it is open. The 512 data registers
+    // load while the window is open, enabled from a register rather than from the rsp_valid pin, whose
+    // input budget leaves no time to reach clock gates spread along the whole south edge. The tag
+    // registers load every cycle. A response outside the window breaks the fabric's response time; it
+    // still reaches the walker with its own tag, for which no entry is pending, and is dropped there.
     always_ff @(posedge core_clk) begin
-      if (rsp_valid_pin[k]) begin
-        rsp_tag_q[k] <= rsp_tag_pin[k];
+      if (!core_reset_n) begin
+        rsp_timer_q[k] <= '0;
+        rsp_window_q[k] <= 1'b0;
+      end else if (req_valid_q[k]) begin
+        rsp_timer_q[k] <= RSP_TIMER_W'(RSP_WINDOW - 1);
+        rsp_window_q[k] <= 1'b1;
+      end else if (rsp_timer_q[k] != '0) begin
+        rsp_timer_q[k] <= rsp_timer_q[k] - 1'b1;
+        rsp_window_q[k] <= 1'b1;
+      end else begin
+        rsp_window_q[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      rsp_tag_q[k] <= rsp_tag_pin[k];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (rsp_window_q[k]) begin
         rsp_data_q[k] <= rsp_data_pin[k];
       end
     end
