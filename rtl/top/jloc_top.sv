@@ -190,6 +190,14 @@ module jloc_top
   logic position_valid;
   logic [63:0] position_data;
 
+  // register file clocks
+  logic queue_clock_enable;
+  logic rob0_clock_enable;
+  logic rob1_clock_enable;
+  logic queue_clk;
+  logic rob0_clk;
+  logic rob1_clk;
+
   // memory test
   logic bist_active;
   logic [2:0] engine_done;
@@ -468,8 +476,36 @@ module jloc_top
     .empty(intervals_empty)
   );
 
-  jloc_regfile_64x64 u_queue (
+  // Each register file, with its memory test engine, is clocked only in a cycle with a read or a write, while
+  // the memory test runs, and during core reset so that the engine is reset. Both clock pins of the macro draw
+  // their internal energy on every edge, so a free-running clock would cost full power in every idle cycle.
+  assign queue_clock_enable = queue_read_enable | ivl_valid_q | bist_active | !core_reset_n;
+  assign rob0_clock_enable = rob_read_enable[0] | rob_write_enable[0] | bist_active | !core_reset_n;
+  assign rob1_clock_enable = rob_read_enable[1] | rob_write_enable[1] | bist_active | !core_reset_n;
+
+  jloc_clock_gate u_queue_gate (
     .clk(core_clk),
+    .enable(queue_clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(queue_clk)
+  );
+
+  jloc_clock_gate u_rob0_gate (
+    .clk(core_clk),
+    .enable(rob0_clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(rob0_clk)
+  );
+
+  jloc_clock_gate u_rob1_gate (
+    .clk(core_clk),
+    .enable(rob1_clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(rob1_clk)
+  );
+
+  jloc_regfile_64x64 u_queue (
+    .clk(queue_clk),
     .rst_n(core_reset_n),
     .bist_active(bist_active),
     .read_enable(queue_read_enable),
@@ -707,7 +743,7 @@ module jloc_top
   );
 
   jloc_regfile_128x64 u_rob0 (
-    .clk(core_clk),
+    .clk(rob0_clk),
     .rst_n(core_reset_n),
     .bist_active(bist_active),
     .read_enable(rob_read_enable[0]),
@@ -721,7 +757,7 @@ module jloc_top
   );
 
   jloc_regfile_128x64 u_rob1 (
-    .clk(core_clk),
+    .clk(rob1_clk),
     .rst_n(core_reset_n),
     .bist_active(bist_active),
     .read_enable(rob_read_enable[1]),
