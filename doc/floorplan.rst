@@ -270,21 +270,34 @@ Power grid
      - rails along the cell rows in the band and end columns
      - rails along the cell rows
    * - M5
-     - sparse vertical straps in the band, one VDD and VSS pair every 50 um
+     - sparse vertical straps, 0.12 um wide, one VDD and VSS pair every 10.8 um; over each register file a pair
+       every 2.16 um onto its M4 supply pins
      - vertical straps, 2.7 um pitch, so that at least three pairs cross the context register file
    * - M6
-     - sparse horizontal straps in the band, two VDD and VSS pairs
+     - sparse horizontal straps, 0.288 um wide, one pair every 10.8 um; over each register file a pair every 2.16 um
      - horizontal straps, 5.4 um pitch, the supply pins
    * - M7
-     - vertical straps onto the walkers' M6 pins and the band's M6 straps
+     - vertical straps, 0.544 um wide: one pair every 10.8 um over the band, every 5.4 um over the walkers onto their
+       M6 pins, every 2.16 um over the register files
      -
    * - M8, M9
-     - mesh at 25 um pitch, every bump site on a strap
+     - dense mesh of alternating VDD and VSS straps, 1.6 um wide at a 5.4 um pitch (1.1 um apart)
      -
 
-Bumps sit on a 50 um grid, VDD and VSS on alternate sites. The band's straps are kept sparse so that the buses keep most of
-M4 and M6. The pitches are the planned ones, and the drop analysis of each level confirms them (figure from run ir_walker),
-(figure from run ir_top).
+Bumps sit on a 50 um grid, VDD and VSS on alternate sites: 48 sites over the die, 24 of each, the first (VDD) at
+x 19.4, y 24.0 over the register-file row. M8 and M9 carry no signals, so each is a dense mesh, and a bump's 16 um pad
+lands on the two or three M9 straps of its own net under it. Sign-off feeds each pad at three points 6 um apart on
+each such strap; ``make top-bump-sources`` writes those points from the floorplan, and ``make check-bump-sources``
+fails when the sign-off configuration lists other ones. The band's M5 and M6 straps are kept sparse so that the buses
+keep most of M4 and M6.
+
+The first layout's grid (M8 and M9 straps 1.6 um wide, one of each net every 50 um) dropped 12.8% at a register file
+in sign-off, and its feed points put a bump of each net at every crossing of its own straps, twice as many bumps as
+the 50 um grid allows. The sign-off analysis joins each walker's whole current to its M6 pins along the walker's
+centre line, so the top's grid over each walker has to spread that current: the denser M7 straps over the walkers
+and the dense M8 and M9 mesh are what brought the walkers' points and the register files within the top's share in
+trial analyses on the first layout's database (scratch runs, not committed). The drop on this layout is the sign-off
+figure in ``runs/`` (run top-signoff-6).
 
 Clock entry
 -----------

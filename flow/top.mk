@@ -108,6 +108,15 @@ $(TOP)/jloc_top.gds: $(TOP)/gds.sig
 	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/7_gds.log 2>&1 || { tail -20 $(TOP)/7_gds.log; exit 1; }
 
+# feed points of the bumps for the drop analysis, from the floorplan's M9 straps; the
+# [power] sources of signoff/jloc_top.toml are this file, and the check fails when they differ
+$(TOP)/bump_sources.toml: $(TOP)/2_floorplan.odb scripts/bump_sources.tcl flow/top/settings.tcl
+	ODB=$< OUT=$@ $(call run_pnr,scripts/bump_sources.tcl,$(TOP)/bump_sources.log)
+.PHONY: top-bump-sources check-bump-sources
+top-bump-sources: $(TOP)/bump_sources.toml
+check-bump-sources: $(TOP)/bump_sources.toml
+	$(PYTHON) scripts/check_bump_sources.py $< signoff/jloc_top.toml
+
 # picture of the final layout
 $(TOP)/jloc_top.png: $(TOP)/jloc_top.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_WALKER_LEF)" DEF_FILE=$< IMAGE_FILE=$@ \

@@ -36,8 +36,20 @@ set rail_width 0.018
 set band_strap_pitch 10.8
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+set walker_m7_pitch 5.4
+# Bump sites sit on a 50 um grid, VDD where column and row numbers add up even and VSS
+# elsewhere. The first site is over the register-file row at the west end of the band.
+set bump_pitch 50.0
+set bump_origin {19.4 24.0}
+set bump_pad 16.0
+# M8 and M9 carry no signals, so each is a dense mesh of alternating VDD and VSS straps:
+# 1.6 um wide with 1.1 um between them, so that each 16 um pad lands on about three
+# straps of its own net.
 set mesh_width 1.6
-set mesh_pitch 50.0
+set mesh_pitch 5.4
+set mesh_offset 0.5
+# Over the register files, M6 and M7 straps at the M5 pitch carry each macro's current up to the mesh.
+set regfile_strap_pitch 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
