@@ -20,8 +20,8 @@ model-check:
 	$(MAKE) -C model check
 
 signoff-function:
-	signoff run signoff/jloc_walker.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/walker_function
-	signoff run signoff/jloc_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/top_function
+	signoff run signoff/jloc_walker.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/walker_function
+	signoff run signoff/jloc_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/top_function
 
 ci:
 	bash scripts/ci.sh
@@ -53,7 +53,7 @@ signoff-top: top-gds
 
 own-checks:
 	status=0; \
-	for target in check-floorplan-walker check-floorplan check-floorplan-negative four-state scan-shift netlist-mbist measure; do \
+	for target in check-floorplan-walker check-floorplan check-floorplan-negative check-bump-sources four-state scan-shift netlist-mbist measure; do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	exit $$status

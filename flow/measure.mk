@@ -89,11 +89,12 @@ $(MEASURE)/sim/netlist.f: designs/jloc_top.json $(MEASURE_TOP_NETLIST) $(MEASURE
 window_workload = window
 window_idle = idle
 window_one_walker = one_walker
-$(MEASURE)/power/%.vcd: $(MEASURE)/sim/rtl.f $(MEASURE)/sim/netlist.f scripts/power_window.sv scripts/vcd_window.py
+MEASURE_WINDOWS = workload idle one_walker
+$(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).vcd): $(MEASURE)/power/%.vcd: $(MEASURE)/sim/rtl.f $(MEASURE)/sim/netlist.f scripts/power_window.sv scripts/vcd_window.py
 	DUMP_NETLIST=1 SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(MEASURE_THREADS) \
 		tools/power_sim.sh $* $(window_$*) $(MEASURE)/sim/rtl.f $(MEASURE)/sim/netlist.f $(MEASURE)/power/$*
 
-$(MEASURE)/power/%.pins.vcd: $(MEASURE)/power/%.vcd scripts/vcd_pins.py
+$(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).pins.vcd): $(MEASURE)/power/%.pins.vcd: $(MEASURE)/power/%.vcd scripts/vcd_pins.py
 	$(PYTHON) scripts/vcd_pins.py --vcd $< --out $@ --models $(MEASURE_CELL_MODELS) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v \
 		--netlist "=$(MEASURE_TOP_NETLIST)" $(foreach instance,$(PARTITIONS),--netlist "$(instance)=$(MEASURE_WALKER_NETLIST)")
 

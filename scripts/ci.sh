@@ -31,7 +31,7 @@ step() {
 # sign-off verdicts: OPEN and PARTIAL exit 0, FAIL and ERROR do not
 function_check() {
   local level=$1
-  signoff run signoff/jloc_$level.toml --only lock,design,bench,mutants -j "$jobs" --out build/signoff/ci_${level}_function
+  signoff run signoff/jloc_$level.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_${level}_function
 }
 
 step model-check make model-check
