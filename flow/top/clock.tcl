@@ -40,8 +40,7 @@ foreach inst [$block getInsts] {
 # each walker, and the tree builder clocks each walker's pin that much earlier
 # than the top's registers, so the registers on both sides of the band meet.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -useful_skew $clock_useful_skew \
-    -clone_clock_gates
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -useful_skew $clock_useful_skew
 
 # register files onto the register tree
 foreach {iterm partners} $macro_clocks {
@@ -57,6 +56,19 @@ foreach {iterm partners} $macro_clocks {
         }
     }
     $iterm connect [[$best findITerm CLK] getNet]
+}
+
+# The two clock pins of a register file add about 50 fF to the leaf that takes them. Behind a
+# register file's own clock gate that leaf is a small one, whose buffer then gave 149 ps of slew at
+# the typical corner against the 60 ps limit, so each such leaf's buffer becomes the root buffer.
+foreach {iterm partners} $macro_clocks {
+    foreach pin [[$iterm getNet] getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set driver [$pin getInst]
+        if {[[$driver getMaster] getName] ne $clock_root_buffer} {
+            replace_cell $driver $clock_root_buffer
+        }
+    }
 }
 
 # constraints against the built tree
