@@ -406,6 +406,11 @@ rules.
    * - responses may come in any order and in consecutive cycles
      -
 
+Each walker channel's 512 return-data pin registers load only while that channel's response window is open: from the
+cycle after each request for 1,024 cycles, longer than the fabric's maximum response time. The tag and valid registers
+load in every cycle. A response that comes outside the window breaks the rule above; it still reaches the walker with its
+own tag, for which no entry is pending then, and the walker drops and counts it (``responses dropped``).
+
 The 16-cycle wait covers the 8-cycle skew with room for the synchronizer and the walker's extra stage. A receiver's first
 credit reaches its partner at least 16 cycles after the receiver's release, and by then the partner has been out of reset for
 at least 8 cycles.

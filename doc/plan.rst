@@ -465,7 +465,9 @@ on each walker's west edge, and to the pin stage, whose registers are spread alo
 top's tree is balanced to the walkers' insertion delay as their timing views give it, so a top register and a walker edge
 register on one path see the same clock edge within the sign-off skew bound. The ring clock also runs along the band and
 reaches each walker's west edge through the channel beside it. It is balanced with much less care, because every ring path
-has 10 ns. Each walker has its own root clock gate next to its clock pin.
+has 10 ns. Each walker has its own root clock gate next to its clock pin. Each of the top's three register files, with
+its memory test engine, sits behind a clock gate that opens on a read, a write, the memory test or core reset, since
+both clock pins of these macros draw their internal energy on every edge.
 
 
 Power grid and IR split
