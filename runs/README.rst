@@ -5,7 +5,7 @@ Each run that decided something has a record beside this file. Slack figures
 are sign-off's (setup at SS, hold at FF, worst over the modes), overflow is the
 global router's, DRC counts the markers that the kit's deck judges, and area is
 the standard-cell area without fill, taps and macros. Sign-off 3 and 4 share
-one layout, and so do 4 and 5.
+one layout, and so do 4, 5 and 6.
 
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 record                stage  WNS        TNS       hold      overflow  DRC         cell area  verdict
@@ -18,6 +18,9 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 `walker sign-off 5`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
 `top pin stage`_      place  +24.1 ps   0         +2.8 ps   \-        \-          \-         \-
 `top route`_          GDS    -35.2 ps   -1.64 ns  +9.3 ps   0         see record  6,950 um2  FAIL
+`walker sign-off 6`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
+`top sign-off 6`_     GDS    +58.8 ps   0         +9.7 ps   0         0           7,148 um2  FAIL
+`top sign-off 7`_     GDS    +89.1 ps   0         +10.8 ps  0         0           6,524 um2  PASS
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -28,13 +31,18 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _walker sign-off 5: 2026-12-22-walker-signoff-5.rst
 .. _top pin stage: 2026-12-22-top-pin-stage.rst
 .. _top route: 2026-12-22-top-route.rst
+.. _walker sign-off 6: 2026-12-23-walker-signoff-6.rst
+.. _top sign-off 6: 2026-12-23-top-signoff-6.rst
+.. _top sign-off 7: 2026-12-23-top-signoff-7.rst
 
-``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 5 on M2 to
+``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
 The top's pin-stage row gives the flow's own placed figures, since no sign-off
 ran on that layout. In the top's route row 52 gcell edges stand over the
 router's adjusted capacity, all with free tracks, and its record gives the deck's
 DRC verdict. ``2026-12-22-top-layout.png`` shows the top of
 the route record (``make top-picture``, from ``flow/top/picture.tcl``).
-``signoff.csv`` holds the figures of the last whole run made with
-``--record``, which the record check compares with every later run.
+``2026-12-23-top-layout.png`` shows the top of sign-off 7. In the top's sign-off 6 and 7 rows,
+overflow counts gcell edges over the real capacity; 17 stand over the adjusted capacity, all with
+free tracks. ``signoff.csv`` holds the figures of the last whole runs made with ``--record``
+(for the top, sign-off 7), which the record check compares with every later run.

@@ -1,4 +1,37 @@
 name,figure,value
+jloc_top,bench_cycles,57410
+jloc_top,bench_idle_cycles,4000
+jloc_top,bench_idle_end_ns,25597.5
+jloc_top,bench_idle_start_ns,20597.5
+jloc_top,bench_lf_only_steps_per_kcycle,3590
+jloc_top,bench_lf_steps_per_kcycle,3822
+jloc_top,bench_one_walker_busy_steps_per_kcycle,999
+jloc_top,bench_one_walker_end_ns,10755
+jloc_top,bench_one_walker_index,0
+jloc_top,bench_one_walker_other_steps_per_kcycle,37
+jloc_top,bench_one_walker_start_ns,5755
+jloc_top,bench_positions_per_kcycle,226
+jloc_top,bench_short_positions_per_kcycle,1000
+jloc_top,bench_walker0_steps_per_kcycle,958
+jloc_top,bench_walker1_steps_per_kcycle,965
+jloc_top,bench_walker2_steps_per_kcycle,940
+jloc_top,bench_walker3_steps_per_kcycle,958
+jloc_top,bench_window_cycles,12000
+jloc_top,bench_window_end_ns,57265
+jloc_top,bench_window_start_ns,42265
+jloc_top,cell_area_um2,6523.6
+jloc_top,core_area_um2,113877
+jloc_top,die_area_um2,115581
+jloc_top,excepted_endpoints,684
+jloc_top,exceptions,10
+jloc_top,hold_slack_ns,0.010807
+jloc_top,max_delays_ns,1.25
+jloc_top,period_ns,1.25
+jloc_top,power_mw,102.976
+jloc_top,setup_slack_ns,0.089112
+jloc_top,synth_cells,17481
+jloc_top,timed_endpoints,53427
+jloc_top,wire_length_um,977782
 jloc_walker,bench_cycles,57410
 jloc_walker,bench_idle_cycles,4000
 jloc_walker,bench_idle_end_ns,25557.5
