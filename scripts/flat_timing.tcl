@@ -38,6 +38,13 @@ if {[llength $instances] != [llength [setting PARTITION_INSTANCES]]} {
   exit 1
 }
 
+# parasitics, each partition copy under its own path, read ahead of the constraints, so that the
+# port budgets' mean clock arrival is taken with the wires, as sign-off takes it
+read_spef $top_spef
+foreach instance [setting PARTITION_INSTANCES] {
+  read_spef -path $instance $partition_spef
+}
+
 # constraints of the top, with the built trees
 set ::env(SIGNOFF_MODE) [setting FLAT_MODE func]
 set ::clock_tree_built 1
@@ -46,12 +53,6 @@ foreach sdc [setting SDC_FILES] {
   source $sdc
 }
 set_propagated_clock [all_clocks]
-
-# parasitics, each partition copy under its own path
-read_spef $top_spef
-foreach instance [setting PARTITION_INSTANCES] {
-  read_spef -path $instance $partition_spef
-}
 
 # worst slack of a set of paths, or FAIL where there is none
 proc worst {label delay args} {
