@@ -102,7 +102,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        specification.
      - The walker's sign-off constraints carry the budgets of *Walker port budgets*, and the walker is timed with them. In
        the walker's flow run, timing after the ECO round has no negative slack (worst setup slack 65 ps, hold 9 ps).
-       Flat timing across the boundary (figure from run flat_timing).
+       Flat timing across the boundary on the layout of top sign-off 7 (``make flat-timing``): worst setup +78.3 ps at SS,
+       worst hold +3.3 ps at FF.
    * - DR-11
      - After an enable rise the dispatcher still held walk credits, so rows entered walkers during their tag sweep and could hit
        the old index.
@@ -136,7 +137,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - serious, not manufacturable
      - Only R0, R180, MX and MY. The three top macros stand upright in the end columns of the band, away from the middle
        cut. The band height is checked by the first global route, whose cut is at 59% of the horizontal tracks (DR-9).
-     - The floorplan check rejects any other orientation (figure from run check_floorplan). Congestion as in DR-9.
+     - The floorplan check rejects any other orientation (``make check-floorplan-negative`` fails a turned macro, and
+       ``make check-floorplan`` passes on the layout of top sign-off 7). Congestion as in DR-9.
    * - DR-16
      - Partners left reset in different cycles, and initial credits returned in the first cycles after one release were lost
        by a partner still in reset.
@@ -151,7 +153,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        460 um, so up to 460 ps at SS.
      - minor
      - The walker budget of 0.75 ns covers this path with 150 ps to spare.
-     - Flat timing on those two bytes (figure from run flat_timing).
+     - Flat timing on those two bytes, layout of top sign-off 7: from the band's register into the walker +310.1 ps (byte 0
+       of walker 3) and +250.1 ps (byte 63 of walker 0) of setup at SS.
    * - DR-18
      - The middle cut still carries about 1,450 wires at worst (scan, MBIST and resets of two walkers and request channels that
        may cross included), which needs 80 um at half the M4 and M6 tracks against a band of 82 um.
@@ -200,8 +203,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        leaves inputs unconstrained at the walker's sign-off.
      - minor
      - Budgets for them on the same rule (*Walker port budgets*, section Other ports).
-     - The walker's constraint check finds every endpoint constrained. Walker sign-off timing (figure from run
-       signoff_walker_timing).
+     - The walker's constraint check finds every endpoint constrained. Walker sign-off 6: setup +78.3 ps,
+       hold +10.4 ps, every endpoint constrained.
    * - DR-25
      - Seven core chains per walker would carry 723 flops each against the limit of 500.
      - serious, scan insertion cannot meet the chain limit
@@ -213,7 +216,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        and no chain shifted. The scan shift check saw unknown values on all 96 chains (16 of the walker, 80 of the top).
      - serious, no scan test
      - Scan insertion connects the test enable of every inferred gate to ``test_mode``.
-     - Scan shift check on both netlists after the fix (figure from run scan_shift).
+     - Scan shift check on both netlists after the fix: ``make scan-shift`` on the netlists of walker sign-off 6 and
+       top sign-off 7 shifts all 96 chains clean, and its two negative cases are caught (100 cases).
    * - DR-27
      - The top's sample FIFO slots (2,068 flops) had no clock gate, because their load enable came straight from a walker
        port and clock-gate enables must come from registers. Only 88.3% of the flops were behind a gate against the aim of
@@ -221,7 +225,7 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - moderate, gated share below the aim
      - An edge register catches each walker's sample requests, and the slots load on its registered valid. The sample path
        is one cycle longer.
-     - Gated share after the change (figure from run synth_top). Every bench run passes with the extra cycle.
+     - Gated share after the change: 93.8% of 27,900 flops (``make measure-cells``, netlists of top sign-off 7). Every bench run passes with the extra cycle.
    * - DR-28
      - The sign-off goal of 3,800 LF steps per 1,000 cycles is met only if the final step of each walk is counted. Run
        workload gives 3,822 with the final steps and 3,590 without. Walks in case main take 15.3 LF steps on average, so
@@ -237,4 +241,4 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - minor
      - None needed. The walker budget of 0.75 ns still covers it, 80 + 530 + 60 ps with 80 ps to spare (*Walker port
        budgets*).
-     - Flat timing on byte 63 of walker 0 (figure from run flat_timing).
+     - Flat timing on byte 63 of walker 0, layout of top sign-off 7: +250.1 ps of setup at SS into the walker.

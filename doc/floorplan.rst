@@ -296,8 +296,8 @@ in sign-off, and its feed points put a bump of each net at every crossing of its
 the 50 um grid allows. The sign-off analysis joins each walker's whole current to its M6 pins along the walker's
 centre line, so the top's grid over each walker has to spread that current: the denser M7 straps over the walkers
 and the dense M8 and M9 mesh are what brought the walkers' points and the register files within the top's share in
-trial analyses on the first layout's database (scratch runs, not committed). The drop on this layout is the sign-off
-figure in ``runs/`` (run top-signoff-6).
+trial analyses on the first layout's database (scratch runs, not committed). On the layout of top sign-off 7 the drop is 0.90% on
+VDD and 1.13% on VSS, against the top's share of 1.6%.
 
 Clock entry
 -----------

@@ -27,7 +27,7 @@ Clocks
 
 Both clocks enter on the west edge. The block generates no clock of its own and needs no phase relation between the two. The
 port budgets count from the mean arrival of each clock at the block's port registers, so the chip's tree must allow for the
-block's insertion delay as its timing views give it (figure from run views_top).
+block's insertion delay: 673 ps from the clock pin to the registers in top sign-off 7.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the s
 under the bump sites, a 50 um grid with ``VDD`` and ``VSS`` on alternate sites. Signals use M1 to M7, so M8 and M9 carry
 power only and the chip may route nothing over the block on them. The block's share of the static drop is 1.6% for the top
 and 0.8% inside each walker at full-load power, 3% at 1.25 times that power. The full-load figure is
-(figure from run power_full).
+103.0 mW in the workload window at the typical corner, 98.4 mW of it in the macros and the walkers (top sign-off 7).
 
 Modes
 -----
@@ -130,7 +130,7 @@ Modes
    * - ``shift``
      - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
      - scan shift through 80 chains of at most 500 flops: 338 on each walker core chain, 178 on each walker ring chain,
-       and on the top's own chains (figure from run scan_chains)
+       and 280 to 441 on the top's own 16 chains (``make scan-shift``, layout of top sign-off 7)
    * - ``bist``
      - ``mbist_en`` = 1 from before the reset release, ``scan_en`` = 0, ``test_mode`` = 0
      - March C- on all 19 macros at speed, result on ``mbist_done`` and ``mbist_fail`` and in ``STATUS`` bits 3 and 4

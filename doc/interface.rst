@@ -421,8 +421,8 @@ Register ring
 
 The ring is a chain of nodes on ``ring_clk``. A frame enters at ``ring_in``, passes the top's pin register, node 0 (the top),
 walkers 0 to 3 and a return register in the band, and leaves at ``ring_out``. Each node holds a frame for one register stage.
-Frames may enter in every cycle. Each frame that enters leaves exactly once, in order, after a fixed latency
-(figure from run bench_ring).
+Frames may enter in every cycle. Each frame that enters leaves exactly once, in order, after a fixed latency.
+The bench's ring runs check that every frame leaves once and in order; they do not measure the latency.
 
 .. list-table::
    :header-rows: 1

@@ -205,7 +205,7 @@ Miss handling
 ~~~~~~~~~~~~~
 
 Misses are tracked in ``MSHR_ENTRIES`` miss entries. The parameter moves the walker's size most. Values from 8 to 24 are
-allowed, the default is 24 and the first synthesis may lower it (figure from run synth_walker). Entry numbers are 5 bits wide
+allowed, the default is 24 and the first synthesis may lower it (it kept 24: runs record *Miss entries*). Entry numbers are 5 bits wide
 whatever the parameter. Each entry holds a bucket number, a state (free, pending or filled) and a count of parked walks.
 
 The W3 lookup compares the missing line index with every live entry and allocates a free one in the same cycle, so a miss in
@@ -454,7 +454,7 @@ The walker outline is 118 by 102 um = 12,036 um2. Its macros take 2 x 1,556 + 28
    0.53 x 12,036 = 6,379 um2, of which 6,379 - 3,481 = 2,898 um2 are cells and taps
 
 For 24,000 cells that is an average of 0.12 um2 a cell. A DFFHQNx1 flop is 0.29 um2 in the kit, so the average holds only
-while most cells are small logic gates. The measured cell area comes from synthesis (figure from run synth_walker), and the
+while most cells are small logic gates. The measured standard-cell area is 4,193 um2 after layout (walker sign-off 6), and the
 outline is adjusted before RTL freeze if the 53% is missed by more than the taps can absorb.
 
 Clocking
@@ -488,8 +488,8 @@ the full-load workload itself the allowance is
 The top gets the larger share because its mesh carries every walker's current from the bumps to the M7 straps, while the
 walker's current reaches an M6 supply pin within one strap pitch. Each 64x256 or 128x64 macro draws 2.0 mW in the analysis
 and each smaller one 0.8 mW, which is 6.8 mW per walker and 4.8 mW at the top. The standard-cell power comes from the
-full-load workload (figure from run power_full), and the drops from the analysis of each level (figure from run ir_walker),
-(figure from run ir_top).
+full-load workload (23.86 mW of standard cells at the typical corner, ``make measure-power``), and the drops from the
+analysis of each level (0.61% in the walker, walker sign-off 6; 1.13% at the top, top sign-off 7).
 
 
 Timing budgets
@@ -573,7 +573,8 @@ registers, the response pin register, the add, the reorder-buffer write and read
 
 Longer walks lower the position rate through the step rate instead. A walk of S steps makes S + 1 passes through the
 pipeline, and each walker makes one pass per cycle, so four walkers at full load deliver 4 / (S + 1) positions per cycle.
-The testbench's memory model states its latency against these figures (figure from run bench_full_load).
+The testbench's memory model states its latency against these figures: the full-load run answers every line request
+after 200 cycles.
 
 Credit counts
 ~~~~~~~~~~~~~
@@ -620,8 +621,9 @@ memory. Full load is defined with every walk hitting, so this bound does not lim
 Size
 ----
 
-The estimates are 24,000 cells per walker and 17,000 at the top, 113,000 placed in all (figure from run synth_walker),
-(figure from run synth_top). Signals stay on M1 to M6 in the walker and M1 to M7 at the top, and M8 and M9 carry power only.
+The estimates are 24,000 cells per walker and 17,000 at the top, 113,000 placed in all. Synthesis gave 19,702 per walker and
+17,481 at the top, and layout 27,541 placed cells in each walker and 48,539 at the top, 158,703 in all (walker sign-off 6,
+top sign-off 7). Signals stay on M1 to M6 in the walker and M1 to M7 at the top, and M8 and M9 carry power only.
 SLVT cells are used only where timing needs them, at most 35% of all cells.
 
 
@@ -631,8 +633,10 @@ Clock gating and power
 Each walker's root gate is enabled by a registered busy signal and held open for the cases listed above. The registers that
 catch a new walk, a fill or a credit sit before that gate and are gated by their own valid. Synthesis adds gates on every
 enabled register bank, and the top's pin registers are gated per channel by their valid. We aim for at least 90% of flops
-behind a gate. Idle power is then the ungated tree, the ring and leakage, within 15% of full load, and one busy walker stays
-within 45% (figure from run power_idle), (figure from run power_one_walker). An idle macro sees no enable activity.
+behind a gate. Idle power is then the ungated tree, the ring and leakage, aimed within 15% of full load, and one busy walker
+within 45%. Measured on the layout of top sign-off 7 (``make measure-power``, standard cells at the typical corner) they are
+28.7% and 56.2%, both missed: the top's free-running tree and pin registers and the walkers' trees draw most of the idle
+power. An idle macro sees no enable activity.
 
 
 Test
@@ -645,7 +649,7 @@ reset, so only the reset synchronizers stay off the chains. In ``shift`` mode ``
 the ones that synthesis infers included, and the SRAM enables low.
 
 With ``mbist_en`` held from reset, every wrapper runs March C- at speed on its macro, all 19 in parallel. March C- takes 10
-operations per word, so the 128-word macros set the time at about 1,300 core cycles (figure from run bist).
+operations per word, so the 128-word macros set the time at about 1,300 core cycles (1,291 cycles on the top's final netlist, ``make netlist-mbist``).
 
 The self-checking testbench covers the following runs, each checked against the reference model. *Verification* lists
 the runs as built and their results.

@@ -180,6 +180,7 @@ period.
 Checks
 ------
 
-The walker's own sign-off holds its netlist to these budgets (figure from run signoff_walker_timing). Flat timing across the
+The walker's own sign-off holds its netlist to these budgets (walker sign-off 6: setup +78.3 ps, hold +10.4 ps). Flat timing across the
 top and the walkers checks the sum on the far return bytes, byte 0 of walker 3 and byte 63 of walker 0, and on the ring hops
-(figure from run flat_timing).
+(``make flat-timing`` on the layout of top sign-off 7: +310.1 ps and +250.1 ps of setup at SS from the band's register
+into walker 3 and walker 0, and every path of the flat design within +78.3 ps setup and +3.3 ps hold).
