@@ -70,5 +70,13 @@ figure the top's free-running clock buffers take 2.56 mW (4.36 mW with the clone
 walkers' clock buffers 2.12 mW and the top's flops 1.29 mW. ``make measure-sram-idle``: no enable of an idle macro was high
 or unknown in the 4,000 idle cycles.
 
+Flat timing of this layout (``make flat-timing``, both levels' netlists and parasitics): SS +78.3 ps setup and +25.2 ps hold,
+FF +362.8 ps setup and +3.3 ps hold. Its first run read the constraints ahead of the parasitics, so the port budgets'
+mean clock arrival was taken without wires, and gave -7.2 ps of hold at FF on ``mem_w3_rsp_data[397]`` to
+``rsp_data_q[1933]``; with the parasitics read first (commit d14a8f3) the same path has +3.3 ps. The flat session's mean
+still counts the walkers' registers, so its pin paths use another reference register than sign-off's. Scan shift
+(100 cases), the four-state reset runs (13 cases) and netlist MBIST (4 cases, top done after 1,291 cycles) pass on the
+netlists of this layout, and the floorplan check passes with its negative cases caught.
+
 Not judged here: antenna (the kit has no antenna rules), faults (none listed), and figures that rest on the register files'
 typical-only timing views, which are estimates.
