@@ -79,7 +79,13 @@ top_supply_layer = "M9"
 fakeregfile_128x64 = 2.0
 fakeregfile_64x64 = 0.8
 
-# sustained LF steps of all four walkers per 1,000 cycles, full-load run
+# steps (index bucket reads) of all four walkers per 1,000 cycles, full-load run
 [[goal]]
 figure = "bench_lf_steps_per_kcycle"
 min = 3800
+
+# outline: four walkers at 53% utilization, channels of at most 12 um and the
+# interface band, in a 3:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 122000

@@ -37,3 +37,9 @@ top_supply_layer = "M6"
 fakeram7_64x256 = 2.0
 fakeregfile_128x64 = 2.0
 fakeram7_64x28 = 0.8
+
+# outline: cells, taps and macros at 53% of the core, about 52% to 54%
+[[goal]]
+figure = "die_area_um2"
+min = 14800
+max = 15400
