@@ -3,6 +3,7 @@
   "files": [
     "rtl/jloc_pkg.sv",
     "rtl/common/jloc_clock_gate.sv",
+    "rtl/common/jloc_region_gate.sv",
     "rtl/common/jloc_sync.sv",
     "rtl/common/jloc_reset_sync.sv",
     "rtl/common/jloc_mbist_engine.sv",

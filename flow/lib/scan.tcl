@@ -52,15 +52,16 @@ proc scan_swap {scan_enable skip} {
     incr swapped
   }
   puts "scan swap: $swapped flops swapped, $kept kept"
-  scan_gate_test_enable test_mode
+  scan_gate_test_enable test_mode $enable_net
   return $swapped
 }
 
 # Synthesis ties the test enable of the clock gates it infers low, which
 # would leave their registers without a clock in shift. Every clock gate
 # whose test enable is tied gets test_mode instead, and tie cells that no
-# longer drive anything are removed.
-proc scan_gate_test_enable {test_enable} {
+# longer drive anything are removed. The region gates of the RTL have the
+# scan enable on theirs and keep it.
+proc scan_gate_test_enable {test_enable {shift_net NULL}} {
   set block [ord::get_db_block]
   set test_net [$block findNet $test_enable]
   if {$test_net eq "NULL"} { error "scan swap: no net $test_enable" }
@@ -71,7 +72,7 @@ proc scan_gate_test_enable {test_enable} {
     set pin [$inst findITerm SE]
     if {$pin eq "NULL"} continue
     set net [$pin getNet]
-    if {$net eq $test_net} continue
+    if {$net eq $test_net || $net eq $shift_net} continue
     set driver ""
     if {$net ne "NULL"} {
       foreach other [$net getITerms] {

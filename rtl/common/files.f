@@ -1,4 +1,5 @@
 rtl/common/jloc_clock_gate.sv
+rtl/common/jloc_region_gate.sv
 rtl/common/jloc_sync.sv
 rtl/common/jloc_reset_sync.sv
 rtl/common/jloc_mbist_engine.sv

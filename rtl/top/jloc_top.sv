@@ -1,6 +1,9 @@
 // Top level of the locate engine: the pin stage, reset synchronizers, the register ring, four walker partitions
 // and the shared units between them (interval queue, dispatcher, sample unit and reorder buffer). Every link
 // and fabric pin has a register next to it, so the walkers and the shared units see registered signals only.
+// The free core clock reaches only the catch registers, credit counters, engine control and the region gates.
+// Each walker channel's band registers, the queue and dispatcher, the reorder buffer and sample unit, and the
+// ring node's counters sit behind a region gate that their work opens.
 module jloc_top
   import jloc_pkg::*;
 (
@@ -73,6 +76,22 @@ module jloc_top
   logic ring_rst_core_n;
   logic core_reset_n;
   logic ring_reset_n;
+
+  // region clocks
+  localparam int CHANNEL_SEGMENTS = 4;
+  localparam int SEGMENT_BITS = BUCKET_BITS / CHANNEL_SEGMENTS;
+  localparam int DEAD_ENTRY = 31;
+  logic [WALKERS-1:0][CHANNEL_SEGMENTS-1:0] channel_clk;
+  logic [WALKERS-1:0] channel_wake;
+  logic dispatch_clk;
+  logic dispatch_wake;
+  logic intervals_busy;
+  logic dispatch_busy;
+  logic result_clk;
+  logic sample_busy;
+  logic node_clk;
+  logic snapshot_busy;
+  logic [4:0] count_events_next;
 
   // pin stage, walker channels
   logic [WALKERS-1:0] req_credit_pin;
@@ -254,13 +273,43 @@ module jloc_top
       end
     end
 
-    // Response window: open from the cycle after each request for RSP_WINDOW cycles. The fabric answers
-    // within 1,000 cycles of a request, so every response arrives while it is open. The 512 data registers
-    // load while the window is open, enabled from a register rather than from the rsp_valid pin, whose
-    // input budget leaves no time to reach clock gates spread along the whole south edge. The tag
-    // registers load every cycle. A response outside the window breaks the fabric's response time; it
-    // still reaches the walker with its own tag, for which no entry is pending, and is dropped there.
     always_ff @(posedge core_clk) begin
+      if (walker_req_valid[k]) begin
+        req_addr_q[k] <= walker_req_addr[k];
+        req_tag_q[k] <= walker_req_tag[k];
+      end
+    end
+
+    // The channel's return registers are spread over the whole south edge, byte by byte, so each quarter of
+    // the edge has a gate of its own, all opened by the same terms: a request leaving the walker, its pin
+    // register, or the response window.
+    assign channel_wake[k] = walker_req_valid[k] || req_valid_q[k] || rsp_window_q[k];
+
+    for (genvar s = 0; s < CHANNEL_SEGMENTS; s++) begin : gen_segment
+      jloc_region_gate u_channel_gate (
+        .clk(core_clk),
+        .reset(!core_rst_sync_n),
+        .wake(channel_wake[k]),
+        .test_enable(scan_en),
+        .gated_clk(channel_clk[k][s])
+      );
+
+      logic [SEGMENT_BITS-1:0] rsp_segment_q;
+
+      always_ff @(posedge channel_clk[k][s]) begin
+        if (rsp_window_q[k]) begin
+          rsp_segment_q <= rsp_data_pin[k][s * SEGMENT_BITS +: SEGMENT_BITS];
+        end
+      end
+
+      assign rsp_data_q[k][s * SEGMENT_BITS +: SEGMENT_BITS] = rsp_segment_q;
+    end
+
+    // Response window: open from the cycle after each request for RSP_WINDOW cycles. The fabric answers
+    // within 1,000 cycles of a request, so every response arrives while it is open. The data and tag
+    // registers load only while the window is open, enabled from a register rather than from the rsp_valid
+    // pin, whose input budget leaves no time to reach clock gates spread along the whole south edge.
+    always_ff @(posedge channel_clk[k][0]) begin
       if (!core_reset_n) begin
         rsp_timer_q[k] <= '0;
         rsp_window_q[k] <= 1'b0;
@@ -275,20 +324,14 @@ module jloc_top
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      rsp_tag_q[k] <= rsp_tag_pin[k];
-    end
-
-    always_ff @(posedge core_clk) begin
+    // A response outside the window breaks the fabric's response time. Its valid still reaches the walker,
+    // and so that no old tag can match a pending entry, the tag register takes an entry that is never
+    // allocated at the clock after the window closes.
+    always_ff @(posedge channel_clk[k][0]) begin
       if (rsp_window_q[k]) begin
-        rsp_data_q[k] <= rsp_data_pin[k];
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (walker_req_valid[k]) begin
-        req_addr_q[k] <= walker_req_addr[k];
-        req_tag_q[k] <= walker_req_tag[k];
+        rsp_tag_q[k] <= rsp_tag_pin[k];
+      end else begin
+        rsp_tag_q[k] <= MEM_TAG_W'(DEAD_ENTRY);
       end
     end
   end
@@ -340,14 +383,14 @@ module jloc_top
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge result_clk) begin
     if (sample_req_valid) begin
       sample_req_addr_q <= sample_req_addr;
       sample_req_tag_q <= sample_req_tag;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge result_clk) begin
     if (position_valid) begin
       pos_data_q <= position_data;
     end
@@ -398,7 +441,8 @@ module jloc_top
   jloc_top_node u_node (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
-    .core_clk(core_clk),
+    .core_clk(node_clk),
+    .core_free_clk(core_clk),
     .core_rst_n(core_reset_n),
     .ring_in_valid(ring_in_valid_q),
     .ring_in_data(ring_in_data_q),
@@ -408,21 +452,30 @@ module jloc_top
     .core_status(core_status),
     .enable(ring_enable),
     .text_length(ring_text_length),
-    .sample_base(ring_sample_base)
+    .sample_base(ring_sample_base),
+    .snapshot_busy(snapshot_busy)
   );
 
   // counter strobes and status for the node
+  // A strobe's register is loaded one cycle before the counter takes it, so the node's gate opens on the
+  // strobe's source and stays open while a strobe or an unanswered snapshot request is left.
+  assign count_events_next = {sample_dropped, position_valid && position_data[63], position_valid, dispatch, ivl_valid_q};
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       count_events <= '0;
     end else begin
-      count_events[0] <= ivl_valid_q;
-      count_events[1] <= dispatch;
-      count_events[2] <= position_valid;
-      count_events[3] <= position_valid && position_data[63];
-      count_events[4] <= sample_dropped;
+      count_events <= count_events_next;
     end
   end
+
+  jloc_region_gate u_node_gate (
+    .clk(core_clk),
+    .reset(!core_rst_sync_n),
+    .wake((|count_events_next) || (|count_events) || snapshot_busy),
+    .test_enable(scan_en),
+    .gated_clk(node_clk)
+  );
 
   always_ff @(posedge core_clk) begin
     core_status[0] <= !core_reset_n;
@@ -455,8 +508,21 @@ module jloc_top
   assign drained = intervals_empty && dispatch_idle && rob_empty;
 
   // interval queue
-  jloc_top_intervals u_intervals (
+  // Queue and dispatcher. An interval at the pin opens the gate one edge before its pin register writes the
+  // queue, and the region stays open while an interval is queued, read or dealt.
+  assign dispatch_wake = ivl_valid || ivl_valid_q || intervals_busy || dispatch_busy;
+
+  jloc_region_gate u_dispatch_gate (
     .clk(core_clk),
+    .reset(!core_rst_sync_n),
+    .wake(dispatch_wake),
+    .test_enable(scan_en),
+    .gated_clk(dispatch_clk)
+  );
+
+  jloc_top_intervals u_intervals (
+    .clk(dispatch_clk),
+    .free_clk(core_clk),
     .rst_n(core_reset_n),
     .running(running),
     .draining(draining),
@@ -473,7 +539,8 @@ module jloc_top
     .head_count(head_count),
     .head_qtag(head_qtag),
     .head_pop(head_pop),
-    .empty(intervals_empty)
+    .empty(intervals_empty),
+    .busy(intervals_busy)
   );
 
   // Each register file, with its memory test engine, is clocked only in a cycle with a read or a write, while
@@ -520,7 +587,8 @@ module jloc_top
 
   // dispatcher
   jloc_top_dispatch u_dispatch (
-    .clk(core_clk),
+    .clk(dispatch_clk),
+    .free_clk(core_clk),
     .rst_n(core_reset_n),
     .walk_enable(walk_enable),
     .head_valid(head_valid),
@@ -531,6 +599,7 @@ module jloc_top
     .slot_free(slot_free),
     .dispatch(dispatch),
     .idle(dispatch_idle),
+    .busy(dispatch_busy),
     .walk_credit(walk_credit),
     .walk_valid(walk_valid),
     .walk_row(walk_row),
@@ -695,9 +764,21 @@ module jloc_top
     .mbist_fail(walker_mbist_fail[3])
   );
 
+  // Reorder buffer and sample unit. Every row in flight, every credit owed to a walker and every sample
+  // response keeps the region open. It opens with the queue and dispatcher too, since a row that is dealt
+  // takes its reorder slot at the same edge.
+  jloc_region_gate u_result_gate (
+    .clk(core_clk),
+    .reset(!core_rst_sync_n),
+    .wake(dispatch_wake || !rob_empty || sample_busy || quiet || mem_s_rsp_valid || sample_rsp_valid_q),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
   // sample unit
   jloc_top_sample u_sample (
-    .clk(core_clk),
+    .clk(result_clk),
+    .free_clk(core_clk),
     .rst_n(core_reset_n),
     .epoch(epoch),
     .quiet(quiet),
@@ -721,12 +802,14 @@ module jloc_top
     .rob_write_enable(rob_write_enable),
     .rob_write_address(rob_write_address),
     .rob_write_data(rob_write_data),
-    .dropped(sample_dropped)
+    .dropped(sample_dropped),
+    .busy(sample_busy)
   );
 
   // reorder buffer, even sequence numbers in bank 0
   jloc_top_reorder u_reorder (
-    .clk(core_clk),
+    .clk(result_clk),
+    .free_clk(core_clk),
     .rst_n(core_reset_n),
     .allocate(dispatch),
     .slot_free(slot_free),

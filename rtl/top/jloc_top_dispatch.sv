@@ -1,11 +1,14 @@
 // Dispatcher. It expands the interval at the head of the prefetch buffer into rows and deals one row per cycle,
 // round robin, to a walker that holds a walk credit. Each row takes the next sequence number, which is its
 // reorder slot, and a row goes out only while that slot is free. The credit counters stay at zero while
-// walk_enable is low, because the walkers return their four credits afresh after every rise.
+// walk_enable is low, because the walkers return their four credits afresh after every rise. The credit counters
+// run on the free clock, since a credit may come back in any cycle, and the rest behind the queue and
+// dispatcher's region gate.
 module jloc_top_dispatch
   import jloc_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              free_clk,
   input  logic                              rst_n,
   input  logic                              walk_enable,
   input  logic                              head_valid,
@@ -16,6 +19,7 @@ module jloc_top_dispatch
   input  logic                              slot_free,
   output logic                              dispatch,
   output logic                              idle,
+  output logic                              busy,
   input  logic [WALKERS-1:0]                walk_credit,
   output logic [WALKERS-1:0]                walk_valid,
   output logic [WALKERS-1:0][ROW_W-1:0]     walk_row,
@@ -50,6 +54,7 @@ module jloc_top_dispatch
   assign load = !current_valid || (dispatch && last_row);
   assign head_pop = load && head_valid;
   assign idle = !current_valid;
+  assign busy = current_valid || (|walk_valid);
 
   // current interval
   always_ff @(posedge clk) begin
@@ -84,7 +89,7 @@ module jloc_top_dispatch
   for (genvar k = 0; k < WALKERS; k++) begin : gen_walker
     assign has_credit[k] = (credits[k] != '0);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge free_clk) begin
       if (!rst_n || !walk_enable) begin
         credits[k] <= '0;
       end else begin

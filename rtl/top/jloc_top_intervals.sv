@@ -1,11 +1,14 @@
 // Interval queue control around the 64-entry SRAM. Writes come straight from the link's pin register. Reads run
 // ahead into a four-entry prefetch buffer, so the dispatcher can take one interval per cycle despite the SRAM's
 // read latency, and intervals with a zero count are consumed there without reaching the dispatcher. A queue
-// entry's credit goes back to the sender when the entry is read, and only while the engine runs.
+// entry's credit goes back to the sender when the entry is read, and only while the engine runs. The credit
+// count and the drain mark run on the free clock, the rest behind the queue and dispatcher's region gate, which
+// busy keeps open while anything is queued or in flight here.
 module jloc_top_intervals
   import jloc_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   free_clk,
   input  logic                   rst_n,
   input  logic                   running,
   input  logic                   draining,
@@ -22,7 +25,8 @@ module jloc_top_intervals
   output logic [COUNT_W-1:0]     head_count,
   output logic [QTAG_W-1:0]      head_qtag,
   input  logic                   head_pop,
-  output logic                   empty
+  output logic                   empty,
+  output logic                   busy
 );
 
   localparam int INTERVAL_W = ROW_W + COUNT_W + QTAG_W;
@@ -57,7 +61,7 @@ module jloc_top_intervals
   end
 
   // drain mark
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (drain_start) begin
       drain_mark <= write_pointer;
     end
@@ -125,7 +129,7 @@ module jloc_top_intervals
   // credits back to the sender
   assign give_credit = (credits_owed != '0) && running && credit_wait_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       credits_owed <= 7'(QUEUE_ENTRIES);
     end else begin
@@ -137,5 +141,8 @@ module jloc_top_intervals
 
   // nothing left before the drain mark
   assign empty = (read_pointer == drain_mark) && (reserved == '0);
+
+  // work left for the next clock
+  assign busy = (write_pointer != read_pointer) || read_enable || data_valid || (reserved != '0);
 
 endmodule

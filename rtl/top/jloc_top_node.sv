@@ -1,13 +1,16 @@
 // Register ring node of the top: engine configuration, status and event counters.
 // It takes the frame from the ring input pin register and passes it on after one
 // register stage. Counters run in the core domain and are copied into snapshot
-// registers through the same toggle handshake as in the walker nodes.
+// registers through the same toggle handshake as in the walker nodes. The core status and the request
+// synchronizer run on the free core clock, and the counters, their snapshot and the acknowledge behind the
+// node's region gate, which the event strobes and an open request keep open.
 module jloc_top_node
   import jloc_pkg::*;
 (
   input  logic              ring_clk,
   input  logic              ring_rst_n,
   input  logic              core_clk,
+  input  logic              core_free_clk,
   input  logic              core_rst_n,
   input  logic              ring_in_valid,
   input  logic [RING_W-1:0] ring_in_data,
@@ -17,7 +20,8 @@ module jloc_top_node
   input  logic [4:0]        core_status,
   output logic              enable,
   output logic [ROW_W-1:0]  text_length,
-  output logic [32:0]       sample_base
+  output logic [32:0]       sample_base,
+  output logic              snapshot_busy
 );
 
   localparam int COUNTERS = 5;
@@ -104,7 +108,7 @@ module jloc_top_node
   logic [4:0] status_core;
   logic [4:0] status_ring;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_free_clk) begin
     if (!core_rst_n) begin
       status_core <= 5'b00001;
     end else begin
@@ -128,13 +132,14 @@ module jloc_top_node
   logic snapshot_take;
 
   jloc_sync u_request_sync (
-    .clk   (core_clk),
+    .clk   (core_free_clk),
     .rst_n (core_rst_n),
     .d     (snapshot_request),
     .q     (snapshot_request_core)
   );
 
   assign snapshot_take = snapshot_request_core != snapshot_ack;
+  assign snapshot_busy = snapshot_take;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -2,10 +2,12 @@
 // bit per slot, set in the cycle the SRAM is written, tells the drain that a slot is ready. The drain reads the
 // slot at the drain pointer when the position link has a credit, so consecutive slots alternate banks and one
 // position leaves per cycle. The in-flight count covers every sequence number from dispatch until its drain.
+// The position credit count runs on the free clock and the rest behind the reorder and sample region's gate.
 module jloc_top_reorder
   import jloc_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        allocate,
   output logic        slot_free,
@@ -61,9 +63,16 @@ module jloc_top_reorder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_pointer <= '0;
-      pos_credits <= '0;
     end else begin
       drain_pointer <= drain_pointer + SEQ_W'(drain_go);
+    end
+  end
+
+  // A drain needs a valid slot, so drain_go is low whenever the region is closed.
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      pos_credits <= '0;
+    end else begin
       pos_credits <= pos_credits + CREDIT_W'(pos_credit) - CREDIT_W'(drain_go);
     end
   end

@@ -2,11 +2,13 @@
 // for the fabric when the channel has a credit, and an error completion leaves for the write register of its reorder
 // bank when no sample response needs that bank, because the fabric's responses can't be held back. A response is
 // checked against the quiet window and the epoch, then its position is (sample + steps) mod text_length, with
-// one conditional subtract since the sample is below the text length and steps is at most 31.
+// one conditional subtract since the sample is below the text length and steps is at most 31. The sample
+// channel's credit count runs on the free clock and the rest behind the reorder and sample region's gate.
 module jloc_top_sample
   import jloc_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              free_clk,
   input  logic                              rst_n,
   input  logic                              epoch,
   input  logic                              quiet,
@@ -30,7 +32,8 @@ module jloc_top_sample
   output logic [1:0]                        rob_write_enable,
   output logic [1:0][6:0]                   rob_write_address,
   output logic [1:0][63:0]                  rob_write_data,
-  output logic                              dropped
+  output logic                              dropped,
+  output logic                              busy
 );
 
   // FIFO entry fields
@@ -50,6 +53,7 @@ module jloc_top_sample
   logic [WALKERS-1:0] issue_grant;
   logic [WALKERS-1:0] error_grant;
   logic [WALKERS-1:0] pop;
+  logic [WALKERS-1:0] fifo_busy;
   logic issue_go;
   logic error_go;
   logic [CREDIT_W-1:0] sample_credits;
@@ -78,7 +82,8 @@ module jloc_top_sample
       .pop(pop[k]),
       .head_valid(head_valid[k]),
       .head(head[k]),
-      .credit(smp_credit[k])
+      .credit(smp_credit[k]),
+      .busy(fifo_busy[k])
     );
 
     assign issue_request[k] = head_valid[k] && !head[k][ERR_BIT];
@@ -107,7 +112,8 @@ module jloc_top_sample
     end
   end
 
-  always_ff @(posedge clk) begin
+  // An issue needs a FIFO head, so issue_go is low whenever the region is closed.
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       sample_credits <= '0;
     end else begin
@@ -207,5 +213,8 @@ module jloc_top_sample
       end
     end
   end
+
+  // work left for the next clock
+  assign busy = (|fifo_busy) || req_valid || sum_valid || dropped || (|rob_write_enable);
 
 endmodule

@@ -12,7 +12,8 @@ module jloc_top_sample_fifo
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
-  output logic             credit
+  output logic             credit,
+  output logic             busy
 );
 
   localparam int SLOTS = SAMPLE_FIFO_SLOTS;
@@ -37,7 +38,9 @@ module jloc_top_sample_fifo
   end
 
   always_ff @(posedge clk) begin
-    push_entry_q <= push_entry;
+    if (push) begin
+      push_entry_q <= push_entry;
+    end
   end
 
   // slots
@@ -80,5 +83,8 @@ module jloc_top_sample_fifo
       credit <= give_credit;
     end
   end
+
+  // work left for the next clock: a caught request, a queued one or a credit still owed
+  assign busy = push_q || head_valid || (credits_owed != '0) || credit;
 
 endmodule

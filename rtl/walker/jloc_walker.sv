@@ -2,7 +2,8 @@
 // around the context table, with a 64-line bucket cache and its miss unit.
 // Registers that catch walks, fills, credits and configuration run on the free
 // core clock, and everything else sits behind the root clock gate, which a
-// registered busy term keeps open while any walk, fill or input is live.
+// registered busy term keeps open while any walk, fill or input is live, or
+// behind the input buffer's own gate.
 module jloc_walker
   import jloc_pkg::ROW_W, jloc_pkg::QTAG_W, jloc_pkg::SEQ_W, jloc_pkg::STEPS_W,
     jloc_pkg::LINE_ADDR_W, jloc_pkg::MEM_TAG_W, jloc_pkg::BUCKET_BITS, jloc_pkg::RING_W,
@@ -234,6 +235,7 @@ module jloc_walker
   jloc_walker_input u_input (
     .clk        (core_clk),
     .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
     .walk_valid (walk_valid),
     .walk_row   (walk_row),
     .walk_qtag  (walk_qtag),
@@ -448,6 +450,7 @@ module jloc_walker
   // fill path
   jloc_walker_fill u_fill (
     .clk           (core_clk),
+    .gated_clk     (core_gated_clk),
     .rst_n         (core_rst_n_q),
     .rsp_valid     (mem_rsp_valid),
     .rsp_tag       (mem_rsp_tag),
@@ -469,6 +472,7 @@ module jloc_walker
   // memory requests
   jloc_walker_request u_request (
     .clk            (core_clk),
+    .gated_clk      (core_gated_clk),
     .rst_n          (core_rst_n_q),
     .running        (running),
     .quiet          (quiet),
@@ -487,6 +491,7 @@ module jloc_walker
   // sample output
   jloc_walker_sample u_sample (
     .clk        (core_clk),
+    .gated_clk  (core_gated_clk),
     .rst_n      (core_rst_n_q),
     .running    (running),
     .send       (w5_finish),

@@ -1,11 +1,14 @@
-// Fill path: two response registers at the edge, on the free-running clock.
-// The first register probes the miss unit and decides whether the fill is
-// taken, and the second one writes the cache. A response is dropped when its
-// entry is not pending, its epoch is an old one or it lands in the quiet window.
+// Fill path: two response registers at the edge. The first register probes the
+// miss unit and decides whether the fill is taken, and the second one writes the
+// cache. A response is dropped when its entry is not pending, its epoch is an old
+// one or it lands in the quiet window. Valid and tag bits run on the free clock,
+// so every response is seen and counted, and the data bits behind the root gate,
+// which is open whenever an entry is pending, the only case in which they are used.
 module jloc_walker_fill
   import jloc_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   gated_clk,
   input  logic                   rst_n,
   input  logic                   rsp_valid,
   input  logic [MEM_TAG_W-1:0]   rsp_tag,
@@ -47,6 +50,11 @@ module jloc_walker_fill
   always_ff @(posedge clk) begin
     if (rsp_valid) begin
       first_tag_q <= rsp_tag;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rsp_valid) begin
       first_data_q <= rsp_data;
     end
   end
@@ -68,7 +76,7 @@ module jloc_walker_fill
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (first_valid_q) begin
       second_entry_q <= probe_entry;
       second_bucket_q <= probe_bucket;

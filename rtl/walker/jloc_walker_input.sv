@@ -1,9 +1,12 @@
-// Walk catch register and four-slot input buffer, on the free-running clock
+// Walk catch register and four-slot input buffer. The catch register and the
+// pointers run on the free clock. The slots sit behind a gate of their own that
+// the catch register's valid opens, which is the cycle in which a slot is written.
 module jloc_walker_input
   import jloc_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                walk_valid,
   input  logic [ROW_W-1:0]    walk_row,
   input  logic [QTAG_W-1:0]   walk_qtag,
@@ -37,7 +40,16 @@ module jloc_walker_input
   end
 
   // buffer storage
-  always_ff @(posedge clk) begin
+  logic slot_clk;
+
+  jloc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (catch_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (catch_valid_q) begin
       slot_q[write_pointer_q] <= catch_entry_q;
     end

@@ -1,8 +1,11 @@
-// Memory request output with its credit counter, on the free-running clock
+// Memory request output with its credit counter. The counter and the valid bits
+// run on the free clock, and the pick and output fields behind the root gate,
+// which is open while the miss entry that they carry is live.
 module jloc_walker_request
   import jloc_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   gated_clk,
   input  logic                   rst_n,
   input  logic                   running,
   input  logic                   quiet,
@@ -55,7 +58,7 @@ module jloc_walker_request
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue) begin
       pick_entry_q <= issue_entry;
       pick_bucket_q <= issue_bucket;
@@ -66,14 +69,18 @@ module jloc_walker_request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      addr_q <= '0;
-      tag_q <= '0;
     end else begin
       valid_q <= pick_valid_q;
-      if (pick_valid_q) begin
-        addr_q <= index_base + LINE_ADDR_W'(pick_bucket_q);
-        tag_q <= {epoch, pick_entry_q};
-      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      addr_q <= '0;
+      tag_q <= '0;
+    end else if (pick_valid_q) begin
+      addr_q <= index_base + LINE_ADDR_W'(pick_bucket_q);
+      tag_q <= {epoch, pick_entry_q};
     end
   end
 

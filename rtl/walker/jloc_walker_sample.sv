@@ -1,8 +1,11 @@
-// Sample output register with its credit counter, on the free-running clock
+// Sample output register with its credit counter. The counter and the valid bit
+// run on the free clock and the fields behind the root gate, since they load only
+// in W5.
 module jloc_walker_sample
   import jloc_pkg::*;
 (
   input  logic               clk,
+  input  logic               gated_clk,
   input  logic               rst_n,
   input  logic               running,
   input  logic               send,
@@ -49,20 +52,24 @@ module jloc_walker_sample
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
+    end else begin
+      valid_q <= take;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
       index_q <= '0;
       steps_q <= '0;
       qtag_q <= '0;
       seq_q <= '0;
       err_q <= 1'b0;
-    end else begin
-      valid_q <= take;
-      if (take) begin
-        index_q <= index;
-        steps_q <= steps;
-        qtag_q <= qtag;
-        seq_q <= seq;
-        err_q <= err;
-      end
+    end else if (take) begin
+      index_q <= index;
+      steps_q <= steps;
+      qtag_q <= qtag;
+      seq_q <= seq;
+      err_q <= err;
     end
   end
 
