@@ -1,9 +1,10 @@
 # Floorplan and scan targets of each level
 
-# A walker's utilization counts cells and macros over its core. Placement adds taps and repair
-# buffers, so it may sit a few points above the 53% that the outline is sized for.
+# A walker's utilization counts cells, taps and macros over its core. The outline is sized for 53% on
+# the final layout, and the clock tree and hold repair add about five points after placement, so the
+# placed walker sits near 48%.
 set targets(jloc_walker) {
-    utilization {core 0.50 0.60}
+    utilization {core 0.45 0.55}
     orientations {R0 R180 MX MY}
     pin_sides {
         south {mem_ walk_ smp_ epoch}

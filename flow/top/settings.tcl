@@ -3,7 +3,7 @@
 # outline
 # The die is the walker row over a band of about 84 um, whose height the first global route
 # checks across the middle cut.
-set die_area {0 0 588.8 196.3}
+set die_area {0 0 616.6 196.3}
 set core_margin 1.08
 set site_name asap7sc7p5t
 # Macro origins fall on the 0.048 um pitch of M4 and M5, so that the blocks' pins sit on the top's tracks.

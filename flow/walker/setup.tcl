@@ -7,7 +7,7 @@ source flow/lib/scan.tcl
 # die and core
 # The die is sized for 53% utilization of the core by cells, taps and macros
 # after scan insertion. Width and height are whole sites and rows.
-set die_width 127.170
+set die_width 137.160
 set die_height 110.160
 set core_margin 1.080
 
@@ -18,9 +18,9 @@ set core_margin 1.080
 # so the pins stay on the M4 tracks (origins on the 0.048 um pitch).
 set macro_plan {
   u_data0.u_macro   1.080  62.256 MY
-  u_data1.u_macro  92.826  62.256 R0
-  u_context.u_macro 40.068 20.544 MY
-  u_tag.u_macro    74.952  30.240 R0
+  u_data1.u_macro  102.816  62.256 R0
+  u_context.u_macro 45.072 20.544 MY
+  u_tag.u_macro    79.968  30.240 R0
 }
 set macro_halo 2.0
 
