@@ -188,3 +188,73 @@ $(BUILD_DIR)/check/jloc_walker.log: $(BUILD_DIR)/check/jloc_walker.def $(CHECK_I
 
 .PHONY: check-floorplan-walker
 check-floorplan-walker: $(BUILD_DIR)/check/jloc_walker.log
+
+# CI: the top's floorplan stage and its floorplan check
+# CI places the walker but writes no hand-off views, so the top's floorplan
+# runs on an abstract of the placed walker, whose outline, pins and blocked
+# layers are those of the final one, and on the box synthesis of
+# ci-top-early-box. The floorplan stage reads no walker timing views. The
+# check lists the scan chains and the middle cut as not judged there, since
+# placement makes them.
+CI_FLOORPLAN = $(BUILD_DIR)/ci_top_floorplan
+CI_FLOORPLAN_WALKER ?= $(WALKER)/3_place.odb
+CI_FLOORPLAN_NETLIST ?= $(CI_TOP)/synth.v
+CI_FLOORPLAN_LEF = $(CI_FLOORPLAN)/jloc_walker.lef
+CI_FLOORPLAN_ENV = $(TOP_ENV) RESULTS=$(CI_FLOORPLAN) NETLIST=$(CI_FLOORPLAN_NETLIST) \
+	WALKER_LEF=$(CI_FLOORPLAN_LEF) WALKER_LIB_SLOW=none WALKER_LIB_FAST=none
+CI_FLOORPLAN_CHECK_ENV = $(CHECK_TOP_ENV) CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(CI_FLOORPLAN_LEF)" CHECK_STAGE=floorplan
+$(CI_FLOORPLAN)/%: TOOL_THREADS = 4
+
+# Both inputs come from earlier CI steps and are never rebuilt here. A
+# missing one stops the step, since the pattern rule of synthesis would take
+# ci_top for a level and the walker's stages belong to ci-walker.
+ci_input = @test -f $(1) || { echo "error: $(1) is missing, make $(2) writes it"; exit 1; }
+
+$(CI_FLOORPLAN)/walker.sig: scripts/write_abstract.tcl TOP_FORCE
+	$(call ci_input,$(CI_FLOORPLAN_WALKER),ci-walker)
+	$(call top_signature,$(CI_FLOORPLAN_WALKER) scripts/write_abstract.tcl,)
+$(CI_FLOORPLAN_LEF): $(CI_FLOORPLAN)/walker.sig
+	ODB_FILE=$(CI_FLOORPLAN_WALKER) LEF_FILE=$@ $(call run_pnr,scripts/write_abstract.tcl,$(@D)/abstract.log)
+
+$(CI_FLOORPLAN)/2_floorplan.sig: $(CI_FLOORPLAN_LEF) $(wildcard flow/top/*.tcl) TOP_FORCE
+	$(call ci_input,$(CI_FLOORPLAN_NETLIST),ci-top-early-box)
+	$(call top_signature,$(filter-out TOP_FORCE,$^) $(CI_FLOORPLAN_NETLIST) $(TOP_COMMON),$(CI_FLOORPLAN_ENV))
+$(CI_FLOORPLAN)/2_floorplan.odb $(CI_FLOORPLAN)/2_floorplan.def &: $(CI_FLOORPLAN)/2_floorplan.sig
+	$(CI_FLOORPLAN_ENV) $(call run_pnr,flow/top/floorplan.tcl,$(CI_FLOORPLAN)/2_floorplan.log)
+
+$(CI_FLOORPLAN)/check_floorplan.log: $(CI_FLOORPLAN)/2_floorplan.def $(CHECK_INPUTS) flow/top/settings.tcl signoff/jloc_top.limits.toml
+	$(CI_FLOORPLAN_CHECK_ENV) CHECK_DEF=$< $(check_floorplan) > $@.new 2>&1 \
+		|| { grep -E '^(PASS|FAIL|INFO|OPEN) ' $@.new; tail -3 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(PASS|FAIL|INFO|OPEN) |^floorplan check' $@
+
+# the negative cases of the placed top, on the floorplan
+# Each log is written under another name and renamed once the case has
+# failed as it must, so a case that passes is never taken as done.
+$(CI_FLOORPLAN)/negative/turned.log: $(CI_FLOORPLAN)/2_floorplan.def $(CHECK_INPUTS) flow/top/settings.tcl
+	@mkdir -p $(@D)
+	sed -E '0,/^(    - \S+ fakeregfile_128x64 .*\) )FN ;$$/s//\1W ;/' $< > $(@D)/turned.def
+	grep -q '^    - \S* fakeregfile_128x64 .*) W ;$$' $(@D)/turned.def
+	! $(CI_FLOORPLAN_CHECK_ENV) CHECK_DEF=$(@D)/turned.def $(check_floorplan) > $@.new 2>&1
+	grep '^FAIL  macro orientation .* R90' $@.new
+	mv $@.new $@
+
+$(CI_FLOORPLAN)/negative/layer.log: $(CI_FLOORPLAN)/2_floorplan.def $(CHECK_INPUTS) flow/top/settings.tcl
+	@mkdir -p $(@D)
+	sed 's/^set signal_layers M2-M7$$/set signal_layers M2-M8/' flow/top/settings.tcl > $(@D)/settings.tcl
+	grep -q '^set signal_layers M2-M8$$' $(@D)/settings.tcl
+	! $(CI_FLOORPLAN_CHECK_ENV) CHECK_SETTINGS=$(@D)/settings.tcl CHECK_DEF=$< $(check_floorplan) > $@.new 2>&1
+	grep '^FAIL  routing layers .*settings end at M8' $@.new
+	mv $@.new $@
+
+# Judged as a placed DEF, the floorplan must fail on its unplaced cells and unstitched chains.
+$(CI_FLOORPLAN)/negative/placed.log: $(CI_FLOORPLAN)/2_floorplan.def $(CHECK_INPUTS) flow/top/settings.tcl
+	@mkdir -p $(@D)
+	! $(CI_FLOORPLAN_CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$< $(check_floorplan) > $@.new 2>&1
+	grep '^FAIL  keep-outs .* cells unplaced' $@.new
+	grep '^FAIL  scan chains .* 0 chains, 16 wanted' $@.new
+	mv $@.new $@
+
+.PHONY: ci-top-floorplan
+ci-top-floorplan: $(CI_FLOORPLAN)/check_floorplan.log \
+	$(addprefix $(CI_FLOORPLAN)/negative/,turned.log layer.log placed.log)

@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed level: CHECK_LEVEL, CHECK_DEF, CHECK_SETTINGS, CHECK_LIMITS, CHECK_LEFS
+# Floorplan and scan check of a level: CHECK_LEVEL, CHECK_DEF, CHECK_SETTINGS, CHECK_LIMITS, CHECK_LEFS, CHECK_STAGE
 
 source [file join [file dirname [info script]] floorplan_targets.tcl]
 
@@ -17,12 +17,45 @@ proc stop {message} {
     exit 2
 }
 
+# verdict
+proc finish {} {
+    set name "floorplan check of $::level"
+    if {$::stage eq "floorplan"} {
+        append name " at the floorplan stage"
+    }
+    set open ""
+    if {[llength $::unjudged]} {
+        set open ", not judged: [join $::unjudged {, }]"
+    }
+    if {$::failures} {
+        puts "$name: $::failures failed$open"
+        exit 1
+    }
+    puts "$name: passed$open"
+    exit 0
+}
+
+# A floorplan DEF has no placed cells and no stitched chains, so items that need them are
+# listed as not judged rather than passed.
+set unjudged {}
+proc not_judged {name reason} {
+    puts [format "OPEN  %-22s not judged at the floorplan stage, %s" $name $reason]
+    lappend ::unjudged $name
+}
+
 foreach name {CHECK_LEVEL CHECK_DEF CHECK_SETTINGS CHECK_LIMITS CHECK_LEFS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
 }
 set level $::env(CHECK_LEVEL)
+set stage placed
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {floorplan placed}} {
+    stop "CHECK_STAGE is $stage, not floorplan or placed"
+}
 if {![info exists targets($level)]} {
     stop "no targets for level $level"
 }
@@ -131,6 +164,9 @@ if {$basis eq "core"} {
     set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
     set detail [format "%.3f of the rows (%.0f um2 cells in %.0f um2)" $utilization $cell_area $row_area]
 }
+if {$stage eq "floorplan"} {
+    append detail ", netlist cells before the port and repair buffers"
+}
 report [expr {$utilization >= $low && $utilization <= $high}] utilization \
     [format "%s, target %.2f to %.2f" $detail $low $high]
 
@@ -182,8 +218,13 @@ foreach inst $macros {
     }
 }
 set intruders 0
+set unplaced_cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![$inst isPlaced]} {
+        incr unplaced_cells
         continue
     }
     set box [$inst getBBox]
@@ -197,8 +238,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {$stage eq "floorplan"} {
+    set inside "no placed cell inside, $unplaced_cells cells not yet placed"
+} else {
+    set inside "no cell inside"
+    if {$unplaced_cells > 0} {
+        lappend halo_misses "$unplaced_cells cells unplaced"
+    }
+}
 report [expr {[llength $halo_misses] == 0}] keep-outs \
-    [expr {[llength $halo_misses] ? [join $halo_misses ", "] : "$setting(halo) um around [llength $macros] macros, no cell inside"}]
+    [expr {[llength $halo_misses] ? [join $halo_misses ", "] : "$setting(halo) um around [llength $macros] macros, $inside"}]
 
 # pin sides
 proc pin_side {bterm} {
@@ -381,6 +430,13 @@ if {[dict get $target channel_width] ne ""} {
     }
     report [expr {[llength $row] > 1 && $widest <= $limit && $setting(channel) <= $limit}] "channel width" \
         "[llength $row] walkers, channels [join $widths {, }] um, setting $setting(channel) um, limit $limit um"
+}
+
+# items that need placement
+if {$stage eq "floorplan"} {
+    not_judged "scan chains" "chains are stitched at placement"
+    not_judged "middle cut" "cells are not placed"
+    finish
 }
 
 # scan chains
@@ -616,9 +672,4 @@ foreach net [$block getNets] {
 }
 puts [format "INFO  %-22s %d nets cross x = %.1f um" "middle cut" $crossing [um $middle]]
 
-if {$failures} {
-    puts "floorplan check of $level: $failures failed"
-    exit 1
-}
-puts "floorplan check of $level: passed"
-exit 0
+finish

@@ -53,6 +53,7 @@ step walker-flow make ci-walker
 step walker-early make ci-walker-early
 step walker-floorplan make check-floorplan-walker
 step top-early make ci-top-early-box
+step top-floorplan make ci-top-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
