@@ -406,10 +406,46 @@ rules.
    * - responses may come in any order and in consecutive cycles
      -
 
-Each walker channel's 512 return-data pin registers load only while that channel's response window is open: from the
-cycle after each request for 1,024 cycles, longer than the fabric's maximum response time. The tag and valid registers
-load in every cycle. A response that comes outside the window breaks the rule above; it still reaches the walker with its
-own tag, for which no entry is pending then, and the walker drops and counts it (``responses dropped``).
+Each walker channel's 512 return-data and 6 return-tag pin registers load only while that channel's response window is
+open: from the cycle after each request for 1,024 cycles, longer than the fabric's maximum response time. The valid
+register loads in every cycle. A response that comes outside the window breaks the rule above. Its valid still reaches
+the walker, with the tag of the channel's last response in the window, for which no entry is pending by then, and the
+walker drops and counts it (``responses dropped``).
+
+Idle stretches and wake-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the engine the clock stops in every region that has no work, but nothing of this is seen at the ports. Every input
+may carry a transfer in any cycle, the first cycle after an idle stretch of any length included, and is taken with the
+same latency as in a busy cycle. No partner sends a wake-up request or waits for one. The rule that makes this hold is
+that each catch register, the pin register of a valid or credit and the registers that load on it, is clocked in every
+cycle, and that a region behind it is clocked from the cycle in which the catch register holds the transfer, or from the
+cycle before where the region must act at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - transfer after an idle stretch
+     - what happens at the first clock edges, edge 0 being the one at which the pin register takes it
+   * - interval on ``ivl_valid``
+     - edge 0 takes it at the pin and opens the queue, edge 1 writes the queue and its pointer, and the row leaves for a
+       walker as in a busy engine
+   * - fill on ``mem_w<k>_rsp_valid``
+     - the response arrives only while walker k's miss entry is pending and its channel window is open. The walker's
+       first fill register takes it at the next edge, and the miss unit and caches, behind the walker's open root gate,
+       see it as in a busy cycle
+   * - sample response on ``mem_s_rsp_valid``
+     - edge 0 takes it at the pin and opens the reorder and sample region, edge 1 checks it and writes the reorder buffer,
+       or drops and counts it
+   * - credit on ``pos_credit``, ``mem_s_req_credit``, ``mem_w<k>_req_credit`` or from a walker
+     - counted at the edge after its pin register, on the free-running clock, in every cycle
+   * - walk on ``walk_valid`` at a walker
+     - the catch register takes it, the next edge writes an input slot behind the input gate, and the root gate opens one
+       cycle later, as before
+   * - ring read of a counter
+     - the snapshot request reaches the core side through its synchronizer and opens the node's region, which copies the
+       counters and acknowledges. An idle region's counters are read like a busy one's
 
 The 16-cycle wait covers the 8-cycle skew with room for the synchronizer and the walker's extra stage. A receiver's first
 credit reaches its partner at least 16 cycles after the receiver's release, and by then the partner has been out of reset for
@@ -601,9 +637,9 @@ Every rw register is 0 after a ring reset. The configuration registers are usual
 get the same ``INDEX_BASE`` and ``DOLLAR_ROW``.
 
 Counter 0x11 counts LF steps only. The last pass of a walk, which reads its bucket and gives the sample index or the
-error, is counted in 0x18 instead. The throughput figure of the full-load run, LF steps per 1,000 cycles, is the sum of
-0x11 and 0x18 over the four walkers, so it counts every pass through the pipeline that reads a bucket. Whether the
-sign-off goal of 3,800 means this sum or 0x11 alone is open (*Design review*, DR-28).
+error, is counted in 0x18 instead. The throughput figure of the full-load run, steps per 1,000 cycles, is the sum of
+0x11 and 0x18 over the four walkers, so it counts every pass through the pipeline that reads an index bucket, as the
+sign-off goal does (*Design review*, DR-28). The bench reports 0x11 alone beside it.
 
 Counters are 32 bits wide and wrap. A read returns the value of the last snapshot. A write to ``SNAPSHOT`` toggles a request
 flop in the ring domain, the core copies every counter of that node into its snapshot registers and toggles an acknowledge,
@@ -673,13 +709,13 @@ Epoch
 
 The reset epoch is one bit in the top's core domain, given to each walker on ``epoch`` and sent in bit 5 of every walker
 request tag and bit 29 of every sample request tag. The top keeps a core-clock copy of the ring reset through a synchronizer.
-The epoch is cleared in every core cycle in which both the core reset and that copy are asserted. It toggles in the cycle in
-which the core reset is released if the copy is then released, which is the release of a core reset alone. A ring reset alone
-leaves it.
+The epoch is cleared in every core cycle in which both the core reset and that copy are asserted. A core reset alone is one
+that begins while the copy is released, and the epoch toggles in the cycle in which such a reset is released, unless the
+copy was asserted at some time in between, which clears the epoch and leaves it at 0. A core reset that begins while the
+copy is asserted, as at power-up, leaves the epoch at 0 at its release, whichever reset is released first, so after every
+power-up the epoch is 0. A ring reset alone leaves it.
 
-A response whose tag epoch is not the current epoch is dropped and counted. At power-up the epoch ends at 0 when the core
-reset is released first and at 1 when the ring reset was released some cycles earlier. No function depends on its starting
-value.
+A response whose tag epoch is not the current epoch is dropped and counted.
 
 Quiet window
 ~~~~~~~~~~~~

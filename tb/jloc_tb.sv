@@ -200,6 +200,42 @@ module jloc_tb;
       engine_activity <= engine_activity + 1;
   end
 
+  // wake-up: once armed, the first cycle of link activity and the idle cycles before it, the first
+  // cycle of each input transfer, and each channel's first request and the first response after it
+  localparam int WAKE_INPUTS = 12;
+  bit wake_armed = 1'b0;
+  longint unsigned last_active_cycle = '0;
+  longint unsigned wake_first_cycle = '0;
+  longint unsigned wake_idle_cycles = '0;
+  longint unsigned wake_seen [WAKE_INPUTS] = '{default: '0};
+  longint unsigned wake_request [4] = '{default: '0};
+  longint unsigned wake_fill [4] = '{default: '0};
+  longint unsigned wake_sample_request = '0;
+  longint unsigned wake_sample_response = '0;
+  logic [31:0] idle_walker [4][9] = '{default: '{default: '0}};
+
+  always @(posedge core_clk) begin
+    logic [WAKE_INPUTS-1:0] inputs;
+    bit active;
+    inputs = {mem_s_req_credit, line_req_credit, pos_credit, mem_s_rsp_valid, line_rsp_valid, ivl_valid};
+    active = core_known && (ivl_credit === 1'b1 || (|line_req_valid) === 1'b1 || mem_s_req_valid === 1'b1
+                            || pos_valid === 1'b1 || (|inputs) === 1'b1);
+    if (wake_armed && active) begin
+      if (wake_first_cycle == 0) begin
+        wake_first_cycle = cycle;
+        wake_idle_cycles = cycle - last_active_cycle - 1;
+      end
+      for (int i = 0; i < WAKE_INPUTS; i++) if (inputs[i] === 1'b1 && wake_seen[i] == 0) wake_seen[i] = cycle;
+      for (int k = 0; k < 4; k++) begin
+        if (wake_request[k] != 0 && wake_fill[k] == 0 && line_rsp_valid[k] === 1'b1) wake_fill[k] = cycle;
+        if (wake_request[k] == 0 && line_req_valid[k] === 1'b1) wake_request[k] = cycle;
+      end
+      if (wake_sample_request != 0 && wake_sample_response == 0 && mem_s_rsp_valid === 1'b1) wake_sample_response = cycle;
+      if (wake_sample_request == 0 && mem_s_req_valid === 1'b1) wake_sample_request = cycle;
+    end
+    if (active) last_active_cycle = cycle;
+  end
+
   // MBIST results: the first March C- element writes every word before any read, so no fail can
   // show in the first 64 cycles after a release, and with mbist_en low neither result is set
   localparam int MBIST_QUIET_CYCLES = 64;
@@ -270,7 +306,53 @@ module jloc_tb;
   int stale_spacing = '0;
   int stale_delay = '0;
 
-  task automatic release_core_reset(bit toggle_epoch);
+  // Expected epoch from the reset pins. A core reset release toggles it if ring_rst_n stayed high
+  // for the whole core reset, and clears it if ring_rst_n was low at any time in it. The core's
+  // copy of the ring reset lags the pin by the ring's synchronizer and one on core_clk, so the
+  // order is open when a core reset begins within RING_COPY_CYCLES ring cycles after a ring
+  // release, or a ring reset begins within CORE_COPY_CYCLES core cycles of a core release. The
+  // runs keep out of both windows, and the bench fails rather than guess if one is entered.
+  localparam int RING_COPY_CYCLES = 8;
+  localparam int CORE_COPY_CYCLES = 8;
+  realtime ring_assert_ns = 0.0;
+  realtime ring_release_ns = 0.0;
+  realtime core_release_ns = 0.0;
+
+  // both pins start low, as at power-up
+  bit ring_in_core_reset = 1'b1;
+  realtime ring_in_core_reset_ns = 0.0;
+
+  always @(negedge core_rst_n) begin
+    ring_in_core_reset = (ring_rst_n !== 1'b1);
+    ring_in_core_reset_ns = ring_assert_ns;
+    if (!ring_in_core_reset && $realtime - ring_release_ns < RING_COPY_CYCLES * ring_period_ns)
+      fail($sformatf("core reset begins %0.1f ns after the ring reset release, the epoch cannot be predicted",
+                     $realtime - ring_release_ns));
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_assert_ns = $realtime;
+    if (core_rst_n !== 1'b1 && !ring_in_core_reset) begin
+      ring_in_core_reset = 1'b1;
+      ring_in_core_reset_ns = $realtime;
+    end
+    if (core_rst_n === 1'b1 && $realtime - core_release_ns < CORE_COPY_CYCLES * core_period_ns)
+      fail($sformatf("ring reset begins %0.1f ns after the core reset release, the epoch cannot be predicted",
+                     $realtime - core_release_ns));
+  end
+
+  always @(posedge ring_rst_n) ring_release_ns = $realtime;
+
+  always @(posedge core_rst_n) begin
+    core_release_ns = $realtime;
+    if (ring_in_core_reset && $realtime - ring_in_core_reset_ns < CORE_COPY_CYCLES * core_period_ns)
+      fail($sformatf("ring reset begins %0.1f ns before the core reset release, the epoch cannot be predicted",
+                     $realtime - ring_in_core_reset_ns));
+    if (ring_in_core_reset) expected_epoch = 1'b0;
+    else expected_epoch = !expected_epoch;
+  end
+
+  task automatic release_core_reset();
     for (int slot = 0; slot <= 16; slot++) begin
       @(negedge core_clk);
       if (slot == 0 && stale_spacing > 0) begin
@@ -283,7 +365,6 @@ module jloc_tb;
         core_rst_n = 1'b1;
         core_release_cycle = cycle;
         quiet_until = cycle + QUIET_CYCLES;
-        if (toggle_epoch) expected_epoch = !expected_epoch;
       end
       for (int k = 0; k < 4; k++) if (slot == 8 + partner_offset[k]) line_rst_n[k] = 1'b1;
       if (slot == 8 + partner_offset[4]) sample_rst_n = 1'b1;
@@ -295,7 +376,7 @@ module jloc_tb;
   task automatic core_reset_alone(int hold_cycles);
     assert_core_reset();
     wait_cycles(hold_cycles);
-    release_core_reset(1'b1);
+    release_core_reset();
   endtask
 
   task automatic power_up(bit with_mbist);
@@ -307,8 +388,22 @@ module jloc_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     wait_cycles(4);
-    expected_epoch = 1'b0;
-    release_core_reset(1'b0);
+    release_core_reset();
+  endtask
+
+  // power-up with the ring out of reset ring_lead ring cycles before the core
+  task automatic power_up_ring_first(int ring_lead);
+    mbist_en = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    assert_core_reset();
+    wait_cycles(48);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (ring_lead) @(negedge ring_clk);
+    release_core_reset();
+    note($sformatf("ring reset released %0.1f ns before the core reset, bench epoch %0d", core_release_ns - ring_release_ns,
+                   expected_epoch));
   endtask
 
   // ---------------------------------------------------------------- ring access
@@ -680,9 +775,10 @@ module jloc_tb;
       fail($sformatf("positions out %0d, bench received %0d", top_counter[2], u_sink.received));
     if (top_counter[3] !== 32'(u_sink.received_errors))
       fail($sformatf("error positions %0d, bench received %0d", top_counter[3], u_sink.received_errors));
-    if (top_counter[4] < 32'(u_sample.stale_delivered) || top_counter[4] > 32'(u_sample.stale_delivered + u_sample.grace_delivered))
-      fail($sformatf("sample responses dropped %0d, bench delivered %0d stale and %0d at the reset edge", top_counter[4],
-                     u_sample.stale_delivered, u_sample.grace_delivered));
+    if (top_counter[4] < 32'(u_sample.stale_delivered + u_sample.bogus_delivered)
+        || top_counter[4] > 32'(u_sample.stale_delivered + u_sample.bogus_delivered + u_sample.grace_delivered))
+      fail($sformatf("sample responses dropped %0d, bench delivered %0d stale, %0d with an old epoch and %0d at the reset edge",
+                     top_counter[4], u_sample.stale_delivered, u_sample.bogus_delivered, u_sample.grace_delivered));
     walks = 0;
     finished = 0;
     steps = 0;
@@ -840,7 +936,10 @@ module jloc_tb;
     bit flag;
     longint unsigned start_cycle;
     longint unsigned activity;
-    watchdog_cycles = 120000;
+    logic [34:0] marked_rows [$];
+    logic [511:0] junk;
+    longint unsigned wake_cycle;
+    watchdog_cycles = 200000;
     power_up(1'b1);
 
     phase = "mbist";
@@ -958,12 +1057,34 @@ module jloc_tb;
     if (data !== text_length[CASE_MAIN][31:0]) fail($sformatf("TEXT_LENGTH_LO reads 0x%h during core reset", data));
     ring_read(3, 8'h08, data, flag);
     if (data !== 32'(case_line_base[CASE_MAIN])) fail($sformatf("INDEX_BASE reads 0x%h during core reset", data));
-    wait_cycles(20);
-    release_core_reset(1'b1);
 
-    // snapshot of idle walkers
+    // SNAPSHOT to every node inside the reset and again across its release. Their outcome is
+    // free, but they are acknowledged, and the first snapshot after the reset must complete.
+    phase = "snapshot in reset";
+    for (int n = 0; n < 5; n++) u_ring.frame_in[n] = frame(OP_WRITE, n, 8'h0f, 32'h1);
+    ring_exchange(5);
+    wait_cycles(20);
+    for (int n = 0; n < 5; n++) u_ring.frame_in[n] = frame(OP_WRITE, n, 8'h0f, 32'h1);
+    fork
+      ring_exchange(5);
+      begin
+        wait_cycles(12);
+        release_core_reset();
+      end
+    join
+
+    // snapshot of idle walkers, once every node has left reset
     phase = "idle snapshot";
     wait_cycles(300);
+    for (int n = 0; n < 5; n++) begin
+      int tries;
+      tries = 0;
+      do begin
+        read_status(n, status);
+        tries++;
+      end while (status[0] !== 1'b0 && tries < 10);
+      if (status[0] !== 1'b0) fail($sformatf("node %0d status 0x%h, still in reset after the release", n, status));
+    end
     read_counters();
     for (int i = 0; i < 5; i++) if (top_counter[i] !== 32'h0) fail($sformatf("top counter %0d is %0d after reset", i, top_counter[i]));
     for (int k = 0; k < 4; k++) for (int i = 0; i < 9; i++)
@@ -984,6 +1105,39 @@ module jloc_tb;
     check_counters();
     check_link_credits();
 
+    // A cold cache, and one row per walker whose credit returns the partners keep until the
+    // first cycle after the idle window. The snapshot that check_counters takes is compared
+    // with the one after the window.
+    phase = "wake-up setup";
+    set_enable(1'b0);
+    wait_engine_off(4000);
+    set_enable(1'b1);
+    wait_cycles(400);
+    marked_rows.delete();
+    for (int b = 0; b < bucket_count[CASE_MAIN] && marked_rows.size() < 2; b++) begin
+      logic [511:0] bucket;
+      bucket = index_mem[CASE_MAIN][b];
+      for (int o = 0; o < 64; o++) begin
+        if (bucket[128 + o] && (35'(b * 64 + o) != dollar_row[CASE_MAIN])) begin
+          marked_rows.push_back(35'(b * 64 + o));
+          break;
+        end
+      end
+    end
+    line_credit_hold(1'b1);
+    u_sample.credit_hold = 1'b1;
+    u_sink.credit_hold = 1'b1;
+    for (int k = 0; k < 4; k++) queue_rows(CASE_MAIN, marked_rows[0], 1, 16'h7000 + 16'(k), 0);
+    wait_drained(4000);
+    if (u_line0.held_credits != 1 || u_line1.held_credits != 1 || u_line2.held_credits != 1 || u_line3.held_credits != 1
+        || u_sample.held_credits != 4 || u_sink.held_credits != 4)
+      fail($sformatf("credits kept for the wake-up: %0d %0d %0d %0d line, %0d sample, %0d position, expected 1 each and 4",
+                     u_line0.held_credits, u_line1.held_credits, u_line2.held_credits, u_line3.held_credits,
+                     u_sample.held_credits, u_sink.held_credits));
+    check_counters();
+    idle_walker = walker_counter;
+    wake_armed = 1'b1;
+
     // nothing moves on any link port in the idle window
     phase = "idle window";
     wait_cycles(500);
@@ -994,6 +1148,92 @@ module jloc_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     $display("FIGURE idle_cycles %0d", cycle - start_cycle);
     if (port_activity != activity) fail($sformatf("%0d cycles of link activity in the idle window", port_activity - activity));
+
+    // Every input carries a transfer in the first cycle after the window. The models act at the
+    // edge that sees wake_cycle, so the pins hold the transfers in the cycle after it.
+    phase = "wake-up";
+    wake_cycle = cycle + 1;
+    junk = {16{32'hdead_beef}};
+    line_latency(0, 0, 0);
+    u_sample.latency_min = 0;
+    u_sample.latency_max = 0;
+    queue_rows(CASE_MAIN, marked_rows[1], 1, 16'h7100, wake_cycle);
+    for (int k = 0; k < 4; k++) line_inject(k, {expected_epoch, 5'd31}, junk, wake_cycle);
+    u_sample.inject({!expected_epoch, 8'(sent_rows), 5'd0, 16'h7100}, 64'(text_length[CASE_MAIN] - 1), wake_cycle);
+    u_line0.release_credits_at(wake_cycle);
+    u_line1.release_credits_at(wake_cycle);
+    u_line2.release_credits_at(wake_cycle);
+    u_line3.release_credits_at(wake_cycle);
+    u_sample.release_credits_at(wake_cycle);
+    u_sink.release_credits_at(wake_cycle);
+    fork
+      begin
+        wait_until_cycle(wake_cycle + 1);
+        read_counters();
+      end
+      wait_drained(20000);
+    join
+    check_wake_up(wake_cycle + 1);
+    line_latency(100, 100, 0);
+    u_sample.latency_min = 60;
+    u_sample.latency_max = 60;
+    check_counters();
+    check_link_credits();
+
+    // every credit that came back in the first cycle must be counted once
+    set_enable(1'b0);
+    wait_engine_off(4000);
+    set_enable(1'b1);
+    wait_cycles(400);
+    check_credit_use();
+    phase = "end";
+    check_counters();
+    check_link_credits();
+  endtask
+
+  // wake-up after the idle window of run idle: where each transfer arrived and what it did
+  task automatic check_wake_up(longint unsigned pin_cycle);
+    int busy;
+    string names [WAKE_INPUTS] = '{"ivl_valid", "mem_w0_rsp_valid", "mem_w1_rsp_valid", "mem_w2_rsp_valid",
+                                   "mem_w3_rsp_valid", "mem_s_rsp_valid", "pos_credit", "mem_w0_req_credit",
+                                   "mem_w1_req_credit", "mem_w2_req_credit", "mem_w3_req_credit", "mem_s_req_credit"};
+    note($sformatf("idle stretch of %0d cycles, first link activity in cycle %0d", wake_idle_cycles, wake_first_cycle));
+    if (wake_first_cycle != pin_cycle || wake_idle_cycles < 2000)
+      fail($sformatf("link activity resumed in cycle %0d after %0d idle cycles, expected cycle %0d after at least 2000",
+                     wake_first_cycle, wake_idle_cycles, pin_cycle));
+    for (int i = 0; i < WAKE_INPUTS; i++)
+      if (wake_seen[i] != pin_cycle)
+        fail($sformatf("%s first high in cycle %0d, expected %0d", names[i], wake_seen[i], pin_cycle));
+
+    // the row misses in one walker, whose fill comes in the cycle after its request
+    busy = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (wake_request[k] == 0) continue;
+      if (busy >= 0) fail($sformatf("walkers %0d and %0d both requested for one row", busy, k));
+      busy = k;
+      note($sformatf("walker %0d request in cycle %0d, fill in cycle %0d", k, wake_request[k], wake_fill[k]));
+      if (wake_fill[k] != wake_request[k] + 1)
+        fail($sformatf("walker %0d fill in cycle %0d, expected in the cycle after the request in %0d", k, wake_fill[k],
+                       wake_request[k]));
+    end
+    if (busy < 0) fail("no walker requested the row sent after the idle window");
+    note($sformatf("sample request in cycle %0d, response in cycle %0d", wake_sample_request, wake_sample_response));
+    if (wake_sample_request == 0 || wake_sample_response != wake_sample_request + 1)
+      fail($sformatf("sample request in cycle %0d, response in cycle %0d, expected in the next cycle", wake_sample_request,
+                     wake_sample_response));
+
+    // The snapshot written in the first ring cycle after the window. The three walkers without
+    // the row were idle throughout and read as before, except that the response of the first
+    // cycle may already count as dropped.
+    for (int k = 0; k < 4; k++) begin
+      if (k == busy) continue;
+      for (int i = 0; i < 9; i++) begin
+        if (walker_counter[k][i] === idle_walker[k][i]) continue;
+        if (i == 6 && walker_counter[k][i] === idle_walker[k][i] + 32'd1) continue;
+        fail($sformatf("idle walker %0d counter 0x%0h reads %0d after the idle window, %0d before", k, 8'h10 + i,
+                       walker_counter[k][i], idle_walker[k][i]));
+      end
+    end
   endtask
 
   // One walker stepping at full rate while the other three get a marked row now and then
@@ -1062,6 +1302,9 @@ module jloc_tb;
     check_link_credits();
   endtask
 
+  // walks on lines without an entry once every miss entry is live
+  localparam int TABLE_EXTRA_LINES = 8;
+
   // Misses: a same-bucket miss swept across its fill, the line-5 retry case, bursts of fills
   task automatic run_misses();
     logic [34:0] row;
@@ -1075,6 +1318,7 @@ module jloc_tb;
     longint unsigned walks;
     longint unsigned misses;
     longint unsigned requests;
+    logic [34:0] table_rows [$];
     watchdog_cycles = 300000;
     power_up(1'b0);
     phase = "setup";
@@ -1168,6 +1412,90 @@ module jloc_tb;
                      delta(walker_counter[0][0], window_walker[0][0])));
     line_release(cycle + 5);
     wait_drained(20000);
+
+    // Every walker fills all its miss entries with misses on distinct lines, and then gets walks
+    // on lines that have no entry. Those must go back to ready and retry, so their misses grow
+    // while no fill comes, and once the fills are released each walker requests every line once.
+    // Only marked rows are sent, so each walk needs its own bucket alone, and the case's 64
+    // buckets sit on 64 distinct lines.
+    phase = "full miss table";
+    set_enable(1'b0);
+    wait_engine_off(4000);
+    set_enable(1'b1);
+    wait_cycles(400);
+    line_latency(100, 100, 0);
+    table_rows.delete();
+    for (int b = 0; b < bucket_count[CASE_MAIN]; b++) begin
+      logic [511:0] bucket;
+      bucket = index_mem[CASE_MAIN][b];
+      for (int o = 0; o < 64; o++) begin
+        if (bucket[128 + o] && (35'(b * 64 + o) != dollar_row[CASE_MAIN])) begin
+          table_rows.push_back(35'(b * 64 + o));
+          break;
+        end
+      end
+    end
+    if (table_rows.size() < jloc_pkg::MSHR_ENTRIES + TABLE_EXTRA_LINES)
+      fail($sformatf("case main has marked rows on only %0d lines", table_rows.size()));
+    for (int k = 0; k < 4; k++) sent_before[k] = line_stat(k, STAT_TOTAL);
+    u_line0.clear_line_requests();
+    u_line1.clear_line_requests();
+    u_line2.clear_line_requests();
+    u_line3.clear_line_requests();
+    read_walker_counters();
+    window_walker = walker_counter;
+
+    // one copy of each row per walker, since rows are dealt round robin
+    line_hold(1'b1);
+    for (int i = 0; i < jloc_pkg::MSHR_ENTRIES; i++)
+      for (int k = 0; k < 4; k++) queue_rows(CASE_MAIN, table_rows[i], 1, 16'h6000 + 16'(i), 0);
+    stream_start = cycle;
+    while ((line_fresh(0) < jloc_pkg::MSHR_ENTRIES || line_fresh(1) < jloc_pkg::MSHR_ENTRIES
+            || line_fresh(2) < jloc_pkg::MSHR_ENTRIES || line_fresh(3) < jloc_pkg::MSHR_ENTRIES) && cycle < stream_start + 400)
+      wait_cycles(1);
+    for (int k = 0; k < 4; k++)
+      if (line_fresh(k) != jloc_pkg::MSHR_ENTRIES)
+        fail($sformatf("walker %0d has %0d misses outstanding, expected one on each of %0d lines", k, line_fresh(k),
+                       jloc_pkg::MSHR_ENTRIES));
+    for (int i = 0; i < TABLE_EXTRA_LINES; i++)
+      for (int k = 0; k < 4; k++)
+        queue_rows(CASE_MAIN, table_rows[jloc_pkg::MSHR_ENTRIES + i], 1, 16'h6100 + 16'(i), 0);
+    wait_cycles(120);
+    read_walker_counters();
+    for (int k = 0; k < 4; k++) begin
+      walks = delta(walker_counter[k][0], window_walker[k][0]);
+      misses = delta(walker_counter[k][3], window_walker[k][3]);
+      merges = delta(walker_counter[k][4], window_walker[k][4]);
+      requests = line_stat(k, STAT_TOTAL) - sent_before[k];
+      note($sformatf("walker %0d with every entry live: %0d walks, %0d misses, %0d merges, %0d requests", k, walks, misses,
+                     merges, requests));
+      if (walks != jloc_pkg::MSHR_ENTRIES + TABLE_EXTRA_LINES)
+        fail($sformatf("walker %0d started %0d walks, expected one on each of %0d lines", k, walks,
+                       jloc_pkg::MSHR_ENTRIES + TABLE_EXTRA_LINES));
+      if (requests != jloc_pkg::MSHR_ENTRIES || line_fresh(k) != jloc_pkg::MSHR_ENTRIES)
+        fail($sformatf("walker %0d sent %0d requests with every entry live, %0d outstanding, expected %0d", k, requests,
+                       line_fresh(k), jloc_pkg::MSHR_ENTRIES));
+      if (merges != 0) fail($sformatf("walker %0d counted %0d merges on lines of its own", k, merges));
+      // with the fills held a walk misses again only by retrying
+      if (misses < walks + TABLE_EXTRA_LINES)
+        fail($sformatf("walker %0d: %0d misses for %0d walks, the walks without an entry did not retry", k, misses, walks));
+    end
+    line_release(cycle + 5);
+    wait_drained(20000);
+    for (int k = 0; k < 4; k++) begin
+      int twice;
+      int lines;
+      requests = line_stat(k, STAT_TOTAL) - sent_before[k];
+      case (k)
+        0: begin twice = u_line0.lines_requested_twice(); lines = u_line0.line_requests.size(); end
+        1: begin twice = u_line1.lines_requested_twice(); lines = u_line1.line_requests.size(); end
+        2: begin twice = u_line2.lines_requested_twice(); lines = u_line2.line_requests.size(); end
+        default: begin twice = u_line3.lines_requested_twice(); lines = u_line3.line_requests.size(); end
+      endcase
+      if (requests != jloc_pkg::MSHR_ENTRIES + TABLE_EXTRA_LINES || lines != requests || twice != 0)
+        fail($sformatf("walker %0d sent %0d requests on %0d lines, %0d of them twice, expected one on each of %0d lines", k,
+                       requests, lines, twice, jloc_pkg::MSHR_ENTRIES + TABLE_EXTRA_LINES));
+    end
 
     // a new index, cold: line 5 holds two buckets, then the whole case with long and varied latency
     phase = "line 5";
@@ -1313,7 +1641,9 @@ module jloc_tb;
     logic [31:0] status;
     bit flag;
     longint unsigned first_release;
-    watchdog_cycles = 200000;
+    longint unsigned requests;
+    longint unsigned sample_requests;
+    watchdog_cycles = 240000;
     partner_offset = '{-4, -2, 0, 2, 4, -4, 4};
     power_up(1'b0);
     phase = "setup";
@@ -1357,7 +1687,8 @@ module jloc_tb;
     if (data !== case_sample_base[CASE_MAIN][31:0]) fail($sformatf("SAMPLE_BASE_LO reads 0x%h during core reset", data));
     note($sformatf("%0d line and %0d sample responses outstanding at the reset", line_stale_count(), u_sample.stale_count()));
     stale_spacing = 4;
-    release_core_reset(1'b1);
+    release_core_reset();
+    if (expected_epoch !== 1'b1) fail("bench epoch is not 1 after the first core reset alone");
     ring_read(0, 8'h12, data, flag);
     if (data !== 32'h0) fail($sformatf("positions counter reads %0d right after the core reset", data));
     check_interval_credits();
@@ -1386,10 +1717,12 @@ module jloc_tb;
     stale_spacing = 1;
     stale_delay = 220;
     core_reset_alone(10);
+    if (expected_epoch !== 1'b0) fail("bench epoch is not 0 after the second core reset alone");
     first_release = core_release_cycle;
     note($sformatf("%0d responses held back to 220 cycles after the first release", line_stale_count() + u_sample.stale_count()));
     wait_until_cycle(first_release + 100);
     core_reset_alone(10);
+    if (expected_epoch !== 1'b1) fail("bench epoch is not 1 after the third core reset alone");
     check_interval_credits();
     queue_case(CASE_MAIN, 0);
     wait_drained(120000);
@@ -1404,13 +1737,53 @@ module jloc_tb;
     wait_cycles(600);
     partner_offset = '{4, 2, -4, 0, -4, 4, -2};
     core_reset_alone(3);
+    if (expected_epoch !== 1'b0) fail("bench epoch is not 0 after the fourth core reset alone");
     check_interval_credits();
     check_credit_use();
-    phase = "end";
+    phase = "end of resets";
     check_counters();
     check_link_credits();
     read_status(0, status);
     if (status[1] !== 1'b1) fail($sformatf("engine not running after the resets, status 0x%h", status));
+
+    // The ring leaves reset 200 ring cycles before the core, and the epoch must still start at 0
+    // (DR-21). The fabric models check it in every request tag.
+    phase = "ring first";
+    line_latency(100, 300, 0);
+    requests = u_line0.requests_total + u_line1.requests_total + u_line2.requests_total + u_line3.requests_total;
+    sample_requests = u_sample.requests_total;
+    power_up_ring_first(200);
+    if (expected_epoch !== 1'b0) fail("bench epoch is not 0 after a power-up with the ring released first");
+    configure(CASE_MAIN);
+    set_enable(1'b1);
+    check_interval_credits();
+    for (int i = 0; i < 16; i++) u_source.push(CASE_MAIN, interval_mem[CASE_MAIN][i], 0);
+    wait_drained(40000);
+    requests = u_line0.requests_total + u_line1.requests_total + u_line2.requests_total + u_line3.requests_total - requests;
+    sample_requests = u_sample.requests_total - sample_requests;
+    note($sformatf("%0d walker and %0d sample requests after the power-up, bench epoch %0d", requests, sample_requests,
+                   expected_epoch));
+    if (requests == 0 || sample_requests == 0) fail("no request was sent after the power-up");
+    check_counters();
+    check_link_credits();
+
+    // the first core reset alone after that power-up toggles the epoch to 1
+    phase = "core reset after ring first";
+    requests = u_line0.requests_total + u_line1.requests_total + u_line2.requests_total + u_line3.requests_total;
+    sample_requests = u_sample.requests_total;
+    core_reset_alone(10);
+    if (expected_epoch !== 1'b1) fail("bench epoch is not 1 after a core reset alone following the power-up");
+    check_interval_credits();
+    for (int i = 0; i < 16; i++) u_source.push(CASE_MAIN, interval_mem[CASE_MAIN][i], 0);
+    wait_drained(40000);
+    requests = u_line0.requests_total + u_line1.requests_total + u_line2.requests_total + u_line3.requests_total - requests;
+    sample_requests = u_sample.requests_total - sample_requests;
+    note($sformatf("%0d walker and %0d sample requests after the core reset, bench epoch %0d", requests, sample_requests,
+                   expected_epoch));
+    if (requests == 0 || sample_requests == 0) fail("no request was sent after the core reset");
+    phase = "end";
+    check_counters();
+    check_link_credits();
   endtask
 
   // Ring reset alone in mid-traffic, with the epoch at 1

@@ -61,6 +61,7 @@ module jloc_tb_line_fabric #(
   longint unsigned requests_total = '0;
   longint unsigned fresh_total = '0;
   longint unsigned duplicates_sent = '0;
+  int line_requests [logic [29:0]];
 
   function automatic int free_slot();
     for (int i = 0; i < SLOTS; i++) if (!slot_valid[i]) return i;
@@ -123,9 +124,26 @@ module jloc_tb_line_fabric #(
   endfunction
 
   function automatic void release_credits();
+    release_credits_at(cycle + 1);
+  endfunction
+
+  // held returns leave from cycle at on, one per cycle
+  function automatic void release_credits_at(longint unsigned at);
     credit_hold = 1'b0;
-    for (int i = 0; i < held_credits; i++) credit_due.push_back(cycle + 1);
+    for (int i = 0; i < held_credits; i++) credit_due.push_back(at);
     held_credits = 0;
+  endfunction
+
+  // requests per line address, counted from the last clear
+  function automatic void clear_line_requests();
+    line_requests.delete();
+  endfunction
+
+  function automatic int lines_requested_twice();
+    int n;
+    n = 0;
+    foreach (line_requests[address]) n += (line_requests[address] > 1);
+    return n;
   endfunction
 
   function automatic void inject(logic [5:0] tag, logic [511:0] data, longint unsigned at);
@@ -176,6 +194,8 @@ module jloc_tb_line_fabric #(
         int latency;
         requests++;
         requests_total++;
+        if (line_requests.exists(req_addr)) line_requests[req_addr]++;
+        else line_requests[req_addr] = 1;
         if ($isunknown({req_addr, req_tag})) fail($sformatf("walker %0d request address or tag unknown", CHANNEL));
         if (granted <= 0) fail($sformatf("walker %0d request without a credit", CHANNEL));
         else granted--;

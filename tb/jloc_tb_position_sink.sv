@@ -30,8 +30,13 @@ module jloc_tb_position_sink (
   endfunction
 
   function automatic void release_credits();
+    release_credits_at(cycle + 1);
+  endfunction
+
+  // held returns leave from cycle at on, one per cycle
+  function automatic void release_credits_at(longint unsigned at);
     credit_hold = 1'b0;
-    for (int i = 0; i < held_credits; i++) credit_due.push_back(cycle + 1);
+    for (int i = 0; i < held_credits; i++) credit_due.push_back(at);
     held_credits = 0;
   endfunction
 

@@ -37,6 +37,7 @@ module jloc_tb_sample_fabric (
   longint unsigned slot_issued [SLOTS] = '{default: '0};
   bit slot_stale [SLOTS] = '{default: '0};
   int slot_region [SLOTS] = '{default: '0};
+  bit slot_bogus [SLOTS] = '{default: '0};
   longint unsigned order = '0;
 
   // credits and counts since the last core reset
@@ -51,6 +52,7 @@ module jloc_tb_sample_fabric (
   longint unsigned fresh_delivered = '0;
   longint unsigned stale_delivered = '0;
   longint unsigned grace_delivered = '0;
+  longint unsigned bogus_delivered = '0;
   longint unsigned requests_total = '0;
 
   function automatic int free_slot();
@@ -61,7 +63,7 @@ module jloc_tb_sample_fabric (
   function automatic int fresh_outstanding();
     int n;
     n = 0;
-    for (int i = 0; i < SLOTS; i++) n += (slot_valid[i] && !slot_stale[i]);
+    for (int i = 0; i < SLOTS; i++) n += (slot_valid[i] && !slot_stale[i] && !slot_bogus[i]);
     return n;
   endfunction
 
@@ -79,6 +81,7 @@ module jloc_tb_sample_fabric (
     fresh_delivered = 0;
     stale_delivered = 0;
     grace_delivered = 0;
+    bogus_delivered = 0;
   endfunction
 
   // stale responses wait for the partner's release; one that would pass the fabric's
@@ -113,9 +116,33 @@ module jloc_tb_sample_fabric (
   endfunction
 
   function automatic void release_credits();
+    release_credits_at(cycle + 1);
+  endfunction
+
+  // held returns leave from cycle at on, one per cycle
+  function automatic void release_credits_at(longint unsigned at);
     credit_hold = 1'b0;
-    for (int i = 0; i < held_credits; i++) credit_due.push_back(cycle + 1);
+    for (int i = 0; i < held_credits; i++) credit_due.push_back(at);
     held_credits = 0;
+  endfunction
+
+  // a response that answers no request, for instance one with an old epoch
+  function automatic void inject(logic [29:0] tag, logic [63:0] data, longint unsigned at);
+    int i;
+    i = free_slot();
+    if (i < 0) begin
+      fail("sample fabric model is full");
+      return;
+    end
+    slot_valid[i] = 1'b1;
+    slot_tag[i] = tag;
+    slot_data[i] = data;
+    slot_due[i] = at;
+    slot_order[i] = order++;
+    slot_issued[i] = cycle;
+    slot_stale[i] = 1'b0;
+    slot_bogus[i] = 1'b1;
+    slot_region[i] = -1;
   endfunction
 
   // requests, credits and responses
@@ -158,9 +185,9 @@ module jloc_tb_sample_fabric (
         else if (!allowed_region[region])
           fail($sformatf("sample request for word 0x%0h of an index not in use", req_addr));
         for (int i = 0; i < SLOTS; i++) begin
-          if (slot_valid[i] && !slot_stale[i] && slot_tag[i][28:21] == req_tag[28:21])
+          if (slot_valid[i] && !slot_stale[i] && !slot_bogus[i] && slot_tag[i][28:21] == req_tag[28:21])
             fail($sformatf("two sample requests outstanding for sequence %0d", req_tag[28:21]));
-          if (slot_valid[i] && !slot_stale[i] && region >= 0 && slot_region[i] != region)
+          if (slot_valid[i] && !slot_stale[i] && !slot_bogus[i] && region >= 0 && slot_region[i] != region)
             fail($sformatf("sample requests of %s and %s outstanding together", case_name[slot_region[i]],
                            case_name[region]));
         end
@@ -177,6 +204,7 @@ module jloc_tb_sample_fabric (
           slot_order[slot] = order++;
           slot_issued[slot] = cycle;
           slot_stale[slot] = 1'b0;
+          slot_bogus[slot] = 1'b0;
         end
         if (credit_hold) held_credits++;
         else begin
@@ -214,9 +242,10 @@ module jloc_tb_sample_fabric (
         rsp_tag <= slot_tag[pick];
         rsp_data <= slot_data[pick];
         slot_valid[pick] = 1'b0;
-        if (cycle - slot_issued[pick] > MAX_RESPONSE_CYCLES)
+        if (!slot_bogus[pick] && cycle - slot_issued[pick] > MAX_RESPONSE_CYCLES)
           fail($sformatf("bench sample fabric held a response for %0d cycles", cycle - slot_issued[pick]));
-        if (!dut_rst_n || cycle <= core_release_cycle + GRACE) grace_delivered++;
+        if (slot_bogus[pick]) bogus_delivered++;
+        else if (!dut_rst_n || cycle <= core_release_cycle + GRACE) grace_delivered++;
         else if (slot_stale[pick]) stale_delivered++;
         else fresh_delivered++;
       end
