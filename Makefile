@@ -63,3 +63,4 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/measure.mk
+include flow/handoff.mk

@@ -6,6 +6,7 @@ set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {$mode ni {func shift bist flow}} { error "unknown constraint mode $mode" }
+if {![info exists views]} { set views 0 }
 
 source /opt/signoff/sdc.tcl
 source [file join [file dirname [info script]] clocks.sdc]
@@ -62,10 +63,14 @@ for {set chain 0} {$chain < 80} {incr chain} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $fabric_inputs $link_inputs $ring_inputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $test_inputs $bist_input $resets]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $scan_core_inputs $scan_ring_inputs]
+# A timing view is written without drivers, or its arcs would count the clock
+# port's driver on top of the one that the chip puts there.
+if {!$views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $fabric_inputs $link_inputs $ring_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $test_inputs $bist_input $resets]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $scan_core_inputs $scan_ring_inputs]
+}
 set_load 10 [concat $fabric_outputs $link_outputs $ring_outputs $bist_outputs $scan_core_outputs $scan_ring_outputs]
 
 # fabric channels, interval and position links
