@@ -44,11 +44,11 @@ MEASURE_BENCH_ONLY = rtl/jloc_pkg.sv $(filter-out macros/%,$(MEASURE_BENCH))
 # $(call measure_run,LOG): keep the output in LOG, show its verdicts, pass the status on
 measure_run = > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|INFO|WARN)' $(1); exit $$status
 
-.PHONY: measure measure-util measure-cells measure-power measure-sram-idle measure-ir flat-timing measure-negative
+.PHONY: measure measure-util measure-cells measure-power measure-sram-idle measure-ir ir-pictures measure-clock flat-timing measure-negative
 # every measurement runs even when an earlier one misses
 measure:
 	status=0; \
-	for target in measure-util measure-cells measure-power measure-sram-idle measure-ir flat-timing; do \
+	for target in measure-util measure-cells measure-power measure-sram-idle measure-ir measure-clock flat-timing; do \
 	  $(MAKE) $$target || { echo "measurement failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -98,7 +98,7 @@ $(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).pins.vcd): $(MEAS
 	$(PYTHON) scripts/vcd_pins.py --vcd $< --out $@ --models $(MEASURE_CELL_MODELS) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v \
 		--netlist "=$(MEASURE_TOP_NETLIST)" $(foreach instance,$(PARTITIONS),--netlist "$(instance)=$(MEASURE_WALKER_NETLIST)")
 
-# standard-cell power of full load, idle and one walker busy, at the typical corner
+# power of full load, idle and one walker busy at the typical corner, by level and group
 # Without sign-off's typical parasitics the figures are estimates on pin loads, and say so.
 MEASURE_SPEF_TOP ?= $(or $(wildcard $(TOP_SIGNOFF)/parasitics/TT.spef),none)
 MEASURE_SPEF_WALKER ?= $(or $(wildcard $(WALKER_SIGNOFF)/parasitics/TT.spef),none)
@@ -108,36 +108,86 @@ measure-power: $(MEASURE)/power/workload.pins.vcd $(MEASURE)/power/idle.pins.vcd
 	VCD_FULL=$(word 1,$^) VCD_IDLE=$(word 2,$^) VCD_ONE_WALKER=$(word 3,$^) \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_power.tcl $(call measure_run,$(MEASURE)/power.log)
 
-# enables of idle macros, sampled at each core clock edge of the idle and one-walker windows
-measure-sram-idle: $(MEASURE)/power/idle.vcd $(MEASURE)/power/one_walker.vcd
-	$(PYTHON) scripts/measure_sram_idle.py --vcd $(word 1,$^) --window idle \
-		--netlist top=$(MEASURE_TOP_NETLIST) --netlist partition=$(MEASURE_WALKER_NETLIST) $(call measure_run,$(MEASURE)/sram_idle.log)
+# SRAM enables, sampled at each core clock edge: none in idle macros in the idle window and in the
+# three idle walkers of the one-walker window, the busy walker's step rate, and each walker SRAM's share at full load
+SRAM_NETLISTS = --netlist top=$(MEASURE_TOP_NETLIST) --netlist partition=$(MEASURE_WALKER_NETLIST)
+measure-sram-idle: $(MEASURE)/power/idle.vcd $(MEASURE)/power/one_walker.vcd $(MEASURE)/power/workload.vcd
+	@mkdir -p $(MEASURE)
+	@status=0; \
+	$(PYTHON) scripts/measure_sram_idle.py --vcd $(word 1,$^) --window idle $(SRAM_NETLISTS) > $(MEASURE)/sram_idle.log 2>&1 || status=1; \
 	$(PYTHON) scripts/measure_sram_idle.py --vcd $(word 2,$^) --window one_walker --log $(MEASURE)/power/one_walker.log \
-		--netlist top=$(MEASURE_TOP_NETLIST) --netlist partition=$(MEASURE_WALKER_NETLIST) $(call measure_run,$(MEASURE)/sram_one_walker.log)
+		$(SRAM_NETLISTS) > $(MEASURE)/sram_one_walker.log 2>&1 || status=1; \
+	$(PYTHON) scripts/measure_sram_idle.py --vcd $(word 3,$^) --window full_load $(SRAM_NETLISTS) > $(MEASURE)/sram_full_load.log 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL|INFO|WARN)' $(MEASURE)/sram_idle.log $(MEASURE)/sram_one_walker.log $(MEASURE)/sram_full_load.log; \
+	exit $$status
 
-# static drop at full load, one map a level
+# static drop at full load and at 1.25 times it, one map a level and supply net
 # The walker is fed at its supply pins, the top at bumps on a 50 um grid, VDD and VSS on alternate sites.
-# Each walker instance at the top draws the walker's own total from its analysis.
+# Each walker instance at the top draws the walker's own total from its analysis, scaled alike.
+# The limit is shared out as 0.8% to the walker and 1.6% to the top, of 3% for both.
+# Layouts and parasitics both come from sign-off, so that every instance finds its wires.
 MEASURE_SUPPLY_V = 0.7
-IR_ENV = IR_RC_TCL=$(MEASURE_RC) LIB_FILES="$(call measure_libs,TT)" IR_VCD=$(MEASURE)/power/workload.pins.vcd IR_SUPPLY_V=$(MEASURE_SUPPLY_V)
+MEASURE_IR_WALKER_DEF ?= $(WALKER_SIGNOFF)/layout/final.def
+MEASURE_IR_TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+MEASURE_IR_WALKER_LEF ?= $(MEASURE_TOP)/walker/jloc_walker.lef
+IR_SCALE = 1.25
+IR_LEVELS = jloc_walker jloc_top
+IR_NETS = VDD VSS
+IR_ENV = IR_RC_TCL=$(MEASURE_RC) LIB_FILES="$(call measure_libs,TT)" IR_VCD=$(MEASURE)/power/workload.pins.vcd IR_SUPPLY_V=$(MEASURE_SUPPLY_V) \
+	IR_SCALES="1.0 $(IR_SCALE)"
+ir_csv = $(foreach net,$(IR_NETS),$(net)=$(MEASURE)/ir/$(1)/$(2)/$(net).voltage.csv)
+ir_map = $(PYTHON) scripts/ir_map.py --level $(1) --csv $(call ir_csv,$(1),$(IR_SCALE)) --scale $(IR_SCALE) \
+	--base-csv $(call ir_csv,$(1),1.0) --supply $(MEASURE_SUPPLY_V) --limit-pct $(2) \
+	--png $(foreach net,$(IR_NETS),$(net)=$(MEASURE)/ir/$(1)-$(net).png) > $(MEASURE)/ir/$(1).txt 2>&1
 measure-ir: $(MEASURE)/power/workload.pins.vcd
 	@mkdir -p $(MEASURE)/ir
-	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS)" IR_DEF=$(MEASURE_WALKER_DEF) SDC_FILES=constraints/jloc_walker.sdc \
+	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS)" IR_DEF=$(MEASURE_IR_WALKER_DEF) IR_SPEF=$(MEASURE_SPEF_WALKER) SDC_FILES=constraints/jloc_walker.sdc \
 	IR_VCD_SCOPE=power_window/bench/dut/u_walker0 IR_SOURCE_TYPE=STRAPS IR_OUT=$(MEASURE)/ir/jloc_walker \
 	IR_MACRO_MW="fakeram7_64x256 2.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.8" \
 		$(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/measure_ir.tcl > $(MEASURE)/ir/jloc_walker.log 2>&1 \
-		|| { tail -20 $(MEASURE)/ir/jloc_walker.log; exit 1; }
-	$(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(MEASURE)/ir/jloc_walker/VDD.voltage.csv VSS=$(MEASURE)/ir/jloc_walker/VSS.voltage.csv \
-		--supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 --png $(MEASURE)/ir/jloc_walker.png $(call measure_run,$(MEASURE)/ir/jloc_walker.txt)
-	walker_mw=$$(sed -n 's/^Total power *: *\([0-9.e+-]*\) W/\1/p' $(MEASURE)/ir/jloc_walker.log | head -1); \
-	test -n "$$walker_mw" || { echo "FAIL  no total power in $(MEASURE)/ir/jloc_walker.log"; exit 1; }; \
-	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS) $(MEASURE_WALKER_LEF)" IR_DEF=$(MEASURE_TOP_DEF) SDC_FILES=constraints/jloc_top.sdc \
+		|| { grep '^FAIL' $(MEASURE)/ir/jloc_walker.log || tail -20 $(MEASURE)/ir/jloc_walker.log; exit 1; }
+	walker_mw=$$(sed -n 's/^INFO  full load: .*, total \([0-9.]*\) mW$$/\1/p' $(MEASURE)/ir/jloc_walker.log); \
+	test -n "$$walker_mw" || { echo "FAIL  no full-load total in $(MEASURE)/ir/jloc_walker.log"; exit 1; }; \
+	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS) $(MEASURE_IR_WALKER_LEF)" IR_DEF=$(MEASURE_IR_TOP_DEF) IR_SPEF=$(MEASURE_SPEF_TOP) SDC_FILES=constraints/jloc_top.sdc \
 	IR_VCD_SCOPE=power_window/bench/dut IR_SOURCE_TYPE=BUMPS IR_OUT=$(MEASURE)/ir/jloc_top \
-	IR_MACRO_MW="fakeregfile_128x64 2.0 fakeregfile_64x64 0.8 jloc_walker $$(awk "BEGIN {print $$walker_mw * 1000}")" \
+	IR_MACRO_MW="fakeregfile_128x64 2.0 fakeregfile_64x64 0.8 jloc_walker $$walker_mw" \
 		$(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/measure_ir.tcl > $(MEASURE)/ir/jloc_top.log 2>&1 \
-		|| { tail -20 $(MEASURE)/ir/jloc_top.log; exit 1; }
-	$(PYTHON) scripts/ir_map.py --level jloc_top --csv VDD=$(MEASURE)/ir/jloc_top/VDD.voltage.csv VSS=$(MEASURE)/ir/jloc_top/VSS.voltage.csv \
-		--supply $(MEASURE_SUPPLY_V) --limit-pct 1.6 --png $(MEASURE)/ir/jloc_top.png $(call measure_run,$(MEASURE)/ir/jloc_top.txt)
+		|| { grep '^FAIL' $(MEASURE)/ir/jloc_top.log || tail -20 $(MEASURE)/ir/jloc_top.log; exit 1; }
+	@status=0; \
+	$(call ir_map,jloc_walker,0.8) || status=1; \
+	$(call ir_map,jloc_top,1.6) || status=1; \
+	$(PYTHON) scripts/ir_sum.py --report $(foreach level,$(IR_LEVELS),$(MEASURE)/ir/$(level).txt) --nets $(IR_NETS) --scale $(IR_SCALE) \
+		--supply $(MEASURE_SUPPLY_V) --limit-pct 3 > $(MEASURE)/ir/sum.txt 2>&1 || status=1; \
+	grep -hE '^(PASS|FAIL|INFO)' $(foreach level,$(IR_LEVELS),$(MEASURE)/ir/$(level).txt) $(MEASURE)/ir/sum.txt; \
+	exit $$status
+
+# the maps of the last analysis into runs/, for the records
+ir-pictures:
+	@for level in $(IR_LEVELS); do for net in $(IR_NETS); do \
+	  test -s $(MEASURE)/ir/$$level-$$net.png || { echo "FAIL  missing $(MEASURE)/ir/$$level-$$net.png, run make measure-ir first"; exit 1; }; \
+	  cp $(MEASURE)/ir/$$level-$$net.png runs/ir-$$level-$$net.png && echo "INFO  runs/ir-$$level-$$net.png"; \
+	done; done
+
+# clock trees of each level alone, at the slow and typical corners, from the final netlists and sign-off's parasitics
+# The top sees each walker through the timing views that its own build took, so a walker's clock pin is a sink of the top's tree.
+CLOCK_CORNERS ?= SS TT
+MEASURE_WALKER_LIB_SS ?= $(MEASURE_TOP)/walker/jloc_walker_slow.lib
+MEASURE_WALKER_LIB_TT ?= $(MEASURE_TOP)/walker/jloc_walker_typical.lib
+measure-clock:
+	@mkdir -p $(MEASURE)/clock
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),\
+	CLOCK_LEVEL=jloc_walker CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_WALKER_NETLIST) CLOCK_SPEF=$(WALKER_SIGNOFF)/parasitics/$(corner).spef \
+	LIB_FILES="$(call measure_libs,$(corner))" SDC_FILES=constraints/jloc_walker.sdc \
+	  $(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(MEASURE)/clock/jloc_walker_$(corner).log 2>&1 || status=1; \
+	CLOCK_LEVEL=jloc_top CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_TOP_NETLIST) CLOCK_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner).spef \
+	LIB_FILES="$(call measure_libs,$(corner))" CLOCK_PARTITION_LIBS=$(MEASURE_WALKER_LIB_$(corner)) CLOCK_PARTITION_MASTERS=jloc_walker \
+	SDC_FILES=constraints/jloc_top.sdc \
+	  $(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(MEASURE)/clock/jloc_top_$(corner).log 2>&1 || status=1;) \
+	for log in $(foreach corner,$(CLOCK_CORNERS),$(MEASURE)/clock/jloc_walker_$(corner).log $(MEASURE)/clock/jloc_top_$(corner).log); do \
+	  grep -E '^(PASS|FAIL|INFO)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # flat timing of the top with its four partitions, one session a corner
 FLAT_CORNERS ?= SS FF
@@ -151,10 +201,13 @@ flat-timing:
 	grep -E '^(PASS|FAIL)' $(MEASURE)/flat_$(corner).log || { echo "FAIL  $(corner): no result in $(MEASURE)/flat_$(corner).log"; status=1; }; ) \
 	exit $$status
 
-# Each measurement must fail on a bad input: a channel 5 um wider, every partition cell
-# in SLVT, the full-load window judged as idle, one pin 10 mV low, a corner without parasitics.
+# Each measurement must fail on a bad input: a channel 5 um wider, every partition cell in SLVT,
+# a partition that the top does not hold, the full-load window judged as idle, the idle window
+# taken for full load, another walker named busy, one pin 10 mV low, the same drop given for
+# 1x and 1.25x, a top drop raised to 30 mV, and a corner without parasitics for flat timing
+# and for the clock trees.
 NEGATIVE = $(MEASURE)/negative
-measure-negative: $(MEASURE)/power/workload.vcd
+measure-negative: $(MEASURE)/power/workload.vcd $(MEASURE)/power/idle.vcd $(MEASURE)/power/one_walker.vcd
 	@mkdir -p $(NEGATIVE)
 	awk '$$2 == "u_walker1" && $$3 == "jloc_walker" { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 5000; break } } { print }' \
 		$(MEASURE_TOP_DEF) > $(NEGATIVE)/wide.def
@@ -165,14 +218,38 @@ measure-negative: $(MEASURE)/power/workload.vcd
 	! LIB_FILES="$(call measure_libs,SS)" CELL_LEVELS="jloc_walker:$(NEGATIVE)/walker_slvt.v:4 jloc_top:$(MEASURE_TOP_NETLIST):1" \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_cells.tcl > $(NEGATIVE)/cells.log 2>&1
 	grep '^FAIL  SLVT share' $(NEGATIVE)/cells.log
-	! $(PYTHON) scripts/measure_sram_idle.py --vcd $< --window idle \
-		--netlist top=$(MEASURE_TOP_NETLIST) --netlist partition=$(MEASURE_WALKER_NETLIST) > $(NEGATIVE)/sram.log 2>&1
+	! LIB_FILES="$(call measure_libs,TT)" NETLISTS="$(MEASURE_WALKER_NETLIST) $(MEASURE_TOP_NETLIST)" SDC_FILES=constraints/jloc_top.sdc \
+	SPEF_TOP=none PARTITION_INSTANCES="u_walker0 u_walker1 u_walker2 u_walker9" \
+	VCD_FULL=$(word 1,$^) VCD_IDLE=$(word 2,$^) VCD_ONE_WALKER=$(word 3,$^) \
+		$(OPENSTA) -no_init -no_splash -exit scripts/measure_power.tcl > $(NEGATIVE)/power.log 2>&1
+	grep '^FAIL  the top holds no partition instance u_walker9' $(NEGATIVE)/power.log
+	! $(PYTHON) scripts/measure_sram_idle.py --vcd $(word 1,$^) --window idle $(SRAM_NETLISTS) > $(NEGATIVE)/sram.log 2>&1
 	grep '^FAIL  SRAM enables in idle macros' $(NEGATIVE)/sram.log
-	awk -F, 'BEGIN { OFS = "," } NR == 100 { $$NF = $(MEASURE_SUPPLY_V) - 0.010 } { print }' $(MEASURE)/ir/jloc_walker/VDD.voltage.csv > $(NEGATIVE)/VDD.voltage.csv
-	! $(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(NEGATIVE)/VDD.voltage.csv --supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 \
-		--png $(NEGATIVE)/ir.png > $(NEGATIVE)/ir.log 2>&1
-	grep '^FAIL  jloc_walker VDD' $(NEGATIVE)/ir.log
+	! $(PYTHON) scripts/measure_sram_idle.py --vcd $(word 2,$^) --window full_load $(SRAM_NETLISTS) > $(NEGATIVE)/sram_full_load.log 2>&1
+	grep '^FAIL  SRAM enables at full load' $(NEGATIVE)/sram_full_load.log
+	awk '/^FIGURE one_walker_index / { $$3 = ($$3 + 1) % 4 } { print }' $(MEASURE)/power/one_walker.log > $(NEGATIVE)/one_walker.log
+	! $(PYTHON) scripts/measure_sram_idle.py --vcd $(word 3,$^) --window one_walker --log $(NEGATIVE)/one_walker.log \
+		$(SRAM_NETLISTS) > $(NEGATIVE)/sram_one_walker.log 2>&1
+	grep '^FAIL  busy walker [0-9] step rate' $(NEGATIVE)/sram_one_walker.log
+	awk -F, 'BEGIN { OFS = "," } NR == 100 { $$NF = $(MEASURE_SUPPLY_V) - 0.010 } { print }' \
+		$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv > $(NEGATIVE)/VDD.voltage.csv
+	! $(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(NEGATIVE)/VDD.voltage.csv --scale $(IR_SCALE) \
+		--supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 --png VDD=$(NEGATIVE)/ir.png > $(NEGATIVE)/ir.log 2>&1
+	grep '^FAIL  jloc_walker VDD at $(IR_SCALE)x' $(NEGATIVE)/ir.log
+	! $(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv --scale $(IR_SCALE) \
+		--base-csv VDD=$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv --supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 \
+		--png VDD=$(NEGATIVE)/ir_linear.png > $(NEGATIVE)/ir_linear.log 2>&1
+	grep '^FAIL  jloc_walker VDD: the worst drop at $(IR_SCALE)x is 1.000 times' $(NEGATIVE)/ir_linear.log
+	sed -E 's/^(PASS|FAIL)  jloc_top VDD at $(IR_SCALE)x: worst static drop [0-9.]+ mV/PASS  jloc_top VDD at $(IR_SCALE)x: worst static drop 30.00 mV/' \
+		$(MEASURE)/ir/jloc_top.txt > $(NEGATIVE)/ir_top.txt
+	! $(PYTHON) scripts/ir_sum.py --report $(MEASURE)/ir/jloc_walker.txt $(NEGATIVE)/ir_top.txt --nets $(IR_NETS) --scale $(IR_SCALE) \
+		--supply $(MEASURE_SUPPLY_V) --limit-pct 3 > $(NEGATIVE)/ir_sum.log 2>&1
+	grep '^FAIL  VDD at $(IR_SCALE)x: both levels' $(NEGATIVE)/ir_sum.log
 	! FLAT_CORNER=XX FLAT_LIBS="$(call measure_libs,SS)" TOP_OUT=$(TOP_SIGNOFF) PARTITION_OUT=$(WALKER_SIGNOFF) \
 		PARTITION_INSTANCES="$(PARTITIONS)" SDC_FILES=constraints/jloc_top.sdc \
 		$(OPENSTA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(NEGATIVE)/flat.log 2>&1
 	grep '^FAIL  missing .*/XX.spef' $(NEGATIVE)/flat.log
+	! CLOCK_LEVEL=jloc_walker CLOCK_CORNER=XX CLOCK_NETLIST=$(MEASURE_WALKER_NETLIST) CLOCK_SPEF=$(WALKER_SIGNOFF)/parasitics/XX.spef \
+		LIB_FILES="$(call measure_libs,SS)" SDC_FILES=constraints/jloc_walker.sdc \
+		$(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(NEGATIVE)/clock.log 2>&1
+	grep '^FAIL  missing .*/XX.spef' $(NEGATIVE)/clock.log

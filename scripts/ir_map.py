@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Map of one level's static drop from its voltage files, with the worst figure against the level's limit."""
+"""Maps of one level's static drop, one picture a supply net, with the worst drop against the level's limit."""
 import argparse
 import csv
 import struct
@@ -64,71 +64,102 @@ def read_drops(path, net, supply):
     return points
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--csv", nargs="+", required=True, metavar="NET=FILE")
-    parser.add_argument("--supply", type=float, required=True, help="supply in volts")
-    parser.add_argument("--limit-pct", type=float, required=True)
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--columns", type=int, default=160)
-    options = parser.parse_args()
-
-    nets = []
-    for entry in options.csv:
+def pairs(entries, what):
+    result = {}
+    for entry in entries:
         net, _, path = entry.partition("=")
-        supply = 0.0 if net.upper().startswith("VSS") else options.supply
-        nets.append((net, read_drops(path, net, supply)))
+        if not net or not path:
+            fail(f"{what} {entry} is not NET=FILE")
+        result[net] = path
+    return result
 
-    # one panel a net, stacked, from blue (no drop) to red (the limit) and white (over it)
-    every = [point for _, points in nets for point in points]
-    x_min, x_max = min(p[0] for p in every), max(p[0] for p in every)
-    y_min, y_max = min(p[1] for p in every), max(p[1] for p in every)
+
+def draw(path, points, limit_v, columns, width):
+    """One net's drops on a coarse grid, from blue (no drop) to red (the limit) and white (over it)."""
+    x_min, x_max = min(p[0] for p in points), max(p[0] for p in points)
+    y_min, y_max = min(p[1] for p in points), max(p[1] for p in points)
     span_x, span_y = max(x_max - x_min, 1e-3), max(y_max - y_min, 1e-3)
     # Pins lie sparse, so drops are binned on a coarse grid, gaps take their
     # neighbours' worst, and each bin is drawn as a square of pixels.
-    columns = options.columns
     lines = max(4, round(columns * span_y / span_x))
-    zoom = max(1, options.width // columns)
+    zoom = max(1, width // columns)
     width = columns * zoom
-    limit_v = options.limit_pct / 100.0 * options.supply
+    grid = [[-1.0] * columns for _ in range(lines)]
+    for x, y, drop in points:
+        column = min(columns - 1, int((x - x_min) / span_x * columns))
+        line = min(lines - 1, int((y_max - y) / span_y * lines))
+        grid[line][column] = max(grid[line][column], drop)
+    for _ in range(2):
+        filled = [row[:] for row in grid]
+        for r in range(lines):
+            for c in range(columns):
+                if grid[r][c] < 0:
+                    near = [grid[i][j] for i in (r - 1, r, r + 1) for j in (c - 1, c, c + 1)
+                            if 0 <= i < lines and 0 <= j < columns and grid[i][j] >= 0]
+                    if near:
+                        filled[r][c] = max(near)
+        grid = filled
     rows = []
-    failed = False
-    for net, points in nets:
-        grid = [[-1.0] * columns for _ in range(lines)]
-        for x, y, drop in points:
-            column = min(columns - 1, int((x - x_min) / span_x * columns))
-            line = min(lines - 1, int((y_max - y) / span_y * lines))
-            grid[line][column] = max(grid[line][column], drop)
-        for _ in range(2):
-            filled = [row[:] for row in grid]
-            for r in range(lines):
-                for c in range(columns):
-                    if grid[r][c] < 0:
-                        near = [grid[i][j] for i in (r - 1, r, r + 1) for j in (c - 1, c, c + 1)
-                                if 0 <= i < lines and 0 <= j < columns and grid[i][j] >= 0]
-                        if near:
-                            filled[r][c] = max(near)
-            grid = filled
-        for line in grid:
-            pixels = []
-            for drop in line:
-                pixels.extend(((235, 235, 235) if drop < 0 else colour(drop / limit_v)) * zoom)
-            rows.extend([pixels] * zoom)
-        rows.extend([[0, 0, 0] * width] * 4)
-        worst = max(points, key=lambda p: p[2])
-        percent = 100.0 * worst[2] / options.supply
-        verdict = "PASS" if percent <= options.limit_pct else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"{verdict}  {options.level} {net}: worst static drop {worst[2] * 1e3:.2f} mV ({percent:.2f}%) at "
-              f"({worst[0]:.1f}, {worst[1]:.1f}) um over {len(points)} points, limit {options.limit_pct}%")
+    for line in grid:
+        pixels = []
+        for drop in line:
+            pixels.extend(((235, 235, 235) if drop < 0 else colour(drop / limit_v)) * zoom)
+        rows.extend([pixels] * zoom)
+    rows.extend([[0, 0, 0] * width] * 4)
     scale = []
     for column in range(width):
         scale.extend(colour(1.25 * column / (width - 1)))
     rows.extend([scale] * 12)
-    write_png(options.png, width, len(rows), [bytes(row) for row in rows])
-    print(f"INFO  {options.png}: one panel a net ({', '.join(net for net, _ in nets)}), scale bar from no drop to 1.25 times the limit")
+    write_png(path, width, len(rows), [bytes(row) for row in rows])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--csv", nargs="+", required=True, metavar="NET=FILE", help="voltages of the judged run")
+    parser.add_argument("--scale", type=float, default=1.0, help="full-load power multiple of the judged run")
+    parser.add_argument("--base-csv", nargs="+", default=[], metavar="NET=FILE", help="voltages at full-load power")
+    parser.add_argument("--supply", type=float, required=True, help="supply in volts")
+    parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--png", nargs="+", required=True, metavar="NET=FILE", help="one map a net of the judged run")
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--columns", type=int, default=160)
+    options = parser.parse_args()
+
+    judged = pairs(options.csv, "--csv")
+    base = pairs(options.base_csv, "--base-csv")
+    pictures = pairs(options.png, "--png")
+    for net in judged:
+        if net not in pictures:
+            fail(f"no --png for {net}")
+        if base and net not in base:
+            fail(f"no --base-csv for {net}")
+
+    limit_v = options.limit_pct / 100.0 * options.supply
+    failed = False
+    for net, path in judged.items():
+        supply = 0.0 if net.upper().startswith("VSS") else options.supply
+        points = read_drops(path, net, supply)
+        worst = max(points, key=lambda p: p[2])
+        if net in base:
+            base_worst = max(read_drops(base[net], net, supply), key=lambda p: p[2])
+            print(f"INFO  {options.level} {net} at 1x: worst static drop {base_worst[2] * 1e3:.2f} mV "
+                  f"({100.0 * base_worst[2] / options.supply:.2f}%) at ({base_worst[0]:.1f}, {base_worst[1]:.1f}) um")
+            if base_worst[2] <= 0.0:
+                fail(f"{base[net]} shows no drop on {net}")
+            # A static analysis is linear in its currents, so a ratio off the scale means the powers were not those given.
+            ratio = worst[2] / base_worst[2]
+            linear = abs(ratio - options.scale) <= 0.02 * options.scale
+            failed |= not linear
+            print(f"{'INFO' if linear else 'FAIL'}  {options.level} {net}: the worst drop at {options.scale:g}x is {ratio:.3f} times "
+                  f"the worst drop at 1x, expected {options.scale:g} within 2%")
+        percent = 100.0 * worst[2] / options.supply
+        verdict = "PASS" if percent <= options.limit_pct else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict}  {options.level} {net} at {options.scale:g}x: worst static drop {worst[2] * 1e3:.2f} mV ({percent:.2f}%) at "
+              f"({worst[0]:.1f}, {worst[1]:.1f}) um over {len(points)} points, limit {options.limit_pct}%")
+        draw(pictures[net], points, limit_v, options.columns, options.width)
+        print(f"INFO  {pictures[net]}: {options.level} {net} at {options.scale:g}x, scale bar from no drop to 1.25 times the limit")
     sys.exit(1 if failed else 0)
 
 
