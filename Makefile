@@ -45,11 +45,13 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record after a change that moves its figures.
+SIGNOFF_FLAGS ?=
 signoff-walker: walker-gds walker-views
-	signoff run signoff/jloc_walker.toml -j 8
+	signoff run signoff/jloc_walker.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds
-	signoff run signoff/jloc_top.toml -j 8
+	signoff run signoff/jloc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
 own-checks:
 	status=0; \

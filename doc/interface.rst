@@ -889,8 +889,11 @@ Test pins
 
 In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 10 ns and each chain shifts on its own clock. No
 chain holds more than 500 flops. Each walker has 16 chains, 15 on ``core_clk`` and one on ``ring_clk``, and the top has 16
-chains of its own, so the top carries 80 ``scan_in`` and 80 ``scan_out`` pins. Every clock gate, the ones that synthesis
-infers included, takes ``test_mode`` on its test enable, so every chain shifts.
+chains of its own, so the top carries 80 ``scan_in`` and 80 ``scan_out`` pins. The walkers' root gates, the register
+files' gates and every gate that synthesis infers take ``test_mode`` on their test enable, and the top's region gates,
+its request, sample-catch and sample-slot gates and each walker's input gate take ``scan_en``. Every gate is therefore
+open while the chains shift. In a capture cycle (``scan_en`` = 0, ``test_mode`` = 1) the gates on ``scan_en`` follow their
+enables, which come from registers on the chains, and the registers behind them load only when that enable is set.
 
 For ``bist`` mode ``mbist_en`` is raised before the resets are released and held. Every wrapper then runs March C- at speed
 on its macro. ``mbist_done`` rises when every macro of both levels has been tested, and ``mbist_fail`` is high if any failed.

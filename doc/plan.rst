@@ -359,17 +359,18 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The top outline is 552 by 184 um, 3:1 with the long side south. The four walkers, 118 by 102 um each, stand in a row along
-the north edge with 12 um channels between them. The 22 um left at each end forms an end column over the full height.
+The top outline is 616.6 by 196.3 um (121,039 um2), 3.14:1 with the long side south. The four walkers, 137.16 by
+110.16 um each, stand in a row along the north edge with channels of 11.976 um between them, and the 16 um left at each
+end of the row forms an end column.
 
 .. code-block:: text
 
-   22 + 4 x 118 + 3 x 12 + 22 = 552 um
-   184 - 102 = 82 um of band below the walkers
+   15.984 + 4 x 137.16 + 3 x 11.976 + 16.048 = 616.6 um
+   196.3 - 1.08 - 110.16 - 1.132 = 83.9 um of band below the walkers
 
-These are the planned sizes. Sized for 53% utilization after scan insertion, the walker came out at 127.17 by 110.16 um,
-and the top grew with it to 588.8 by 196.3 um at the same 3:1, with the same channels and end columns and a band of about
-84 um. *Floorplan* gives the outlines as built.
+The walker's size follows from its utilization (`Walker area`_). The first plan had 22 um end columns, which with this
+walker would make the top about 123,400 um2, over its outline goal of 122,000 um2. The columns were therefore cut to
+about 16 um, and the outline is 3.14:1 instead of 3:1.
 
 The band holds the pin stage along the south edge and the top logic. The three top macros stand upright and mirrored in a row
 at the west end of the band, so no macro lies under the middle of the band.
@@ -419,9 +420,52 @@ them for long buses and leave the rest to local routing, the pin stage and the p
 
    1,480 / (0.5 x 36.4) = 81 um
 
-against 82 um of band, which leaves little room. The request channels cross only where the fabric's pin order puts them on
-the far side of the middle, and without them the cut needs 77 um. The band height is therefore checked by global route
+against 83.9 um of band, which leaves little room. The request channels cross only where the fabric's pin order puts them
+on the far side of the middle, and without them the cut needs 77 um. The band height is therefore checked by global route
 across the middle, and the die height follows it. The first such route is recorded in *Design review*, DR-9 and DR-18.
+
+The global route of the current top (``make top-groute``) counts 1,772 nets across the middle cut at x 308.3 um. The
+count leaves out 2 um at each edge of the band, whose tracks serve the pins and the walkers' keep-out, so it covers
+y 3.1 to 83.0 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - layer
+     - wires
+     - tracks
+     - usable
+     - use
+   * - M2
+     - 685
+     - 1,777
+     - 1,332
+     - 51%
+   * - M4
+     - 747
+     - 1,666
+     - 1,249
+     - 60%
+   * - M6
+     - 462
+     - 1,179
+     - 884
+     - 52%
+   * - M3, M5, M7 (vertical)
+     - 195, 34, 2
+     -
+     -
+     -
+   * - all
+     - 2,125
+     -
+     - 3,465
+     - 61%
+
+Usable tracks are those left after the supply straps and the router's 25% adjustment. The total sets the short
+segments on the vertical layers against the horizontal tracks too. The route counts every net that crosses, local
+logic and repeaters included, so it finds more than the 1,480 bus wires planned above.
 
 The end columns carry few wires. A cut through the west column at x = 12 um crosses about 45 return bits, the 49 ring wires
 and the 160 scan wires, about 250 in all. The three register files in a row at the west end of the band block M1 to M4 over
@@ -435,27 +479,31 @@ The top's south edge carries every wide interface in the fabric's pin order.
 .. code-block:: text
 
    4 x (38 request + 519 response) + 160 sample + 66 interval + 66 position = 2,520 pins
-   552 um / 2,520 = 0.22 um a pin
+   (614.41 - 2.17) / 2,519 = 0.243 um a pin
 
-The south pins are on M5 (48 nm) and M7 (64 nm), the vertical layers, so fewer than one M5 track in four is used. The west
-edge carries the clocks, resets, ring and test pins, 267 in all over 184 um.
+Every south pin is on M5 (48 nm pitch), the vertical layer, so one M5 track in five or six carries a pin. The west edge
+carries the clocks, resets, ring and test pins, 267 in all on M4 over 196.3 um, one every 0.72 um.
 
-The walker's south edge carries the top-facing buses, 687 pins on M5. Its clocks, resets, test pins and ring input are on
-the west edge and its ring output on the east edge, on M4.
+The walker's south edge carries the top-facing buses, 687 pins on M5 at a pitch of 0.144 um. Its clocks, resets, test pins
+and ring input are on the west edge and its ring output on the east edge, 139 pins on M4.
 
 Walker area
 ~~~~~~~~~~~
 
-The walker outline is 118 by 102 um = 12,036 um2. Its macros take 2 x 1,556 + 281 + 88 = 3,481 um2. At the specification's
-53% utilization, counted as cells, taps and macros over the core,
+The walker's macros take 2 x 1,556 + 281 + 88 = 3,481 um2. The specification's 53% utilization counts cells, taps and
+macros over the core, and the core has a margin of 1.08 um on every side. With the 4,245 um2 of cells and taps of walker
+sign-off 6,
 
 .. code-block:: text
 
-   0.53 x 12,036 = 6,379 um2, of which 6,379 - 3,481 = 2,898 um2 are cells and taps
+   (4,245 + 3,481) / 0.53 = 14,577 um2 of core
+   core 135.0 x 108.0 um = 14,580 um2, die 137.16 x 110.16 um = 15,110 um2
 
-For 24,000 cells that is an average of 0.12 um2 a cell. A DFFHQNx1 flop is 0.29 um2 in the kit, so the average holds only
-while most cells are small logic gates. The measured standard-cell area is 4,193 um2 after layout (walker sign-off 6), and the
-outline is adjusted before RTL freeze if the 53% is missed by more than the taps can absorb.
+which lies within the walker's outline goal of 14,800 to 15,400 um2. The first plan's outline of 118 by 102 um left
+about 2,900 um2 for cells and taps, 0.12 um2 for each of 24,000 cells. Layout placed 27,541 cells in 4,193 um2 without
+taps (walker sign-off 6), 0.15 um2 a cell, so the outline grew. It keeps 400 rows, so that the top keeps its band, and
+the final layout measures 52.8% (``make measure-util``). *Floorplan*, section "Walker outline", compares the outlines
+that were tried.
 
 Clocking
 ~~~~~~~~
@@ -630,13 +678,131 @@ SLVT cells are used only where timing needs them, at most 35% of all cells.
 Clock gating and power
 ----------------------
 
-Each walker's root gate is enabled by a registered busy signal and held open for the cases listed above. The registers that
-catch a new walk, a fill or a credit sit before that gate and are gated by their own valid. Synthesis adds gates on every
-enabled register bank, and the top's pin registers are gated per channel by their valid. We aim for at least 90% of flops
-behind a gate. Idle power is then the ungated tree, the ring and leakage, aimed within 15% of full load, and one busy walker
-within 45%. Measured on the layout of top sign-off 7 (``make measure-power``, standard cells at the typical corner) they are
-28.7% and 56.2%, both missed: the top's free-running tree and pin registers and the walkers' trees draw most of the idle
-power. An idle macro sees no enable activity.
+Idle power is set by what still toggles when nothing happens: the free-running part of each clock tree, the flops on
+it and leakage. We therefore keep that part small at both levels. Only the registers that must see a new transfer in
+any cycle stay on the free-running clock, and everything behind them sits behind a gate that opens when its region has
+work. Each gate is an integrated clock gate, and its enable comes straight from a register, so the path to the gate is a
+register-to-gate path of one cycle that sign-off times at the gate. The region gates, the walker's input gate and the
+top's request, sample-catch and sample-slot gates have ``scan_en`` on their test enable, so they are open while the chains shift and follow their scanned enable registers
+in the capture cycle, which lets a stuck enable be seen by scan test. The walker's root gate, the register files'
+gates and the gates that synthesis adds keep ``test_mode``.
+
+Region gates
+~~~~~~~~~~~~
+
+An enable register is written at every edge of the free-running clock, and the gate passes the next edge exactly when
+that register holds 1. A region is therefore clocked at edge e + 1 when the enable's next value was true before edge e.
+The next value is the OR of three kinds of terms:
+
+* the core reset (``core_rst_n`` at the synchronizer's output), so every region sees its reset in the first cycle of
+  a reset and stays clocked through it,
+* the region's own busy state, any state from which the next clock could change something, and
+* the wake-up terms: the catch register that feeds the region, and, where the region must act in the cycle after the
+  catch, the pin that feeds that catch register.
+
+A region whose state is idle and whose wake-up terms are low is closed two edges later. The extra clock in between finds
+the region idle and changes nothing. Any signal that leaves a region and is read by a register on another clock is
+either a register of the region, which holds while the region is closed, or is qualified with the region's enable
+register, so no other register can act on it in a cycle in which the region is not clocked.
+
+Synthesis still adds its own gates on enabled register banks. Those behind a region gate sit one level below it, so
+their clock pins stop with the region.
+
+Top regions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - region
+     - registers
+     - enable (next value), besides the core reset
+   * - channel k, one gate for each quarter of the south edge (sixteen)
+     - the channel's return data pin registers in that quarter, and in the first quarter the return tag and the
+       response window's timer
+     - a request leaving walker k (``mem_req_valid`` at the walker's port), its pin register ``mem_w<k>_req_valid``,
+       or channel k's response window
+   * - queue and dispatcher
+     - interval queue pointers, prefetch buffer and read control, the dispatcher's current interval, sequence number and
+       walk registers
+     - ``ivl_valid`` at the pin or in its pin register, any interval in the queue, a read or prefetch entry in flight,
+       an interval being dealt, a walk register set
+   * - reorder and sample
+     - the sample FIFOs' slots and pointers, issue and response logic, the sample request pin registers, the reorder
+       buffer's valid bits, drain and in-flight count, and the position pin register
+     - its events only: a row that can leave the dispatcher at the next edge (an interval held or at the head, the
+       engine running, a free reorder slot and a walk credit held or arriving; a dealt row takes its reorder slot at
+       the edge where it leaves), ``smp_valid`` from any walker (one edge ahead of the FIFO's catch register), a
+       request in a FIFO or a credit still owed to a walker, a sample result or drop in flight, a slot ready to drain
+       with a position credit, a position credit in its pin register, a read or a position in its output register,
+       the quiet window, ``mem_s_rsp_valid`` at the pin or in its pin register
+   * - ring node
+     - the top's event counters, their snapshot registers and the snapshot acknowledge
+     - an event strobe, or its source one cycle ahead, or a snapshot request that has not been acknowledged
+
+On the free-running ``core_clk`` stay the reset synchronizers and stages, the engine control (state, shadow
+configuration, epoch, quiet and credit wait), the pin registers of every valid and credit (``ivl_valid``,
+``mem_w<k>_rsp_valid``, ``mem_w<k>_req_valid``, every ``*_credit``, ``mem_s_req_valid``, ``mem_s_rsp_valid``,
+``pos_valid``), the catch registers of ``ivl_data``, ``mem_s_rsp_tag`` and ``mem_s_rsp_data``, which load on their valid,
+the catch registers of the sample FIFOs, the credit counters (walk credits held by the dispatcher, sample-channel and
+position credits, interval credits owed), the drain mark, the event strobes and status,
+the ring node's core status and the core side of its snapshot request synchronizer, the top's memory test controller,
+the register files' own gates and the region gates.
+
+The return tags now load only while their channel's window is open, as the data does, and at the clock after the
+window closes the tag register takes entry 31, which is never allocated because a walker has at most 24 miss entries.
+A response outside the window reaches the walker with the valid bit and that tag, and the walker drops and counts it.
+An old tag could otherwise match an entry whose request still waits for a credit.
+
+A request leaving walker k opens channel k's gates one edge before the pin register hands it to the pin, which is the
+edge at which the window's timer reloads, and the window then keeps them open for 1,024 cycles after the last
+request. The request's address and tag pin registers sit behind a gate of their own that the walker's request register
+opens, and each sample FIFO's catch fields and slots behind gates that the walker's ``smp_valid`` and the catch register's
+valid open, so between transfers only those gates' clock pins see a clock.
+
+The reorder and sample region is opened by its events rather than by rows in flight. A row spends most of its time in
+a walker, and while it does nothing in this region changes. Because the position and sample-channel credit counts run
+on the free clock and a drain or an issue is decided from them, a drain or issue is taken only in a cycle in which the
+region's enable register is set, that is, a cycle whose region edge comes. The reorder buffer's valid bits load in
+groups of eight, so a write or drain clocks only its group. Each of the channel's return registers lies next to its pin, so the 512 of them spread over the whole south edge.
+Each quarter of the edge therefore has its own gate and enable register, all with the same terms, so no gated clock runs
+the length of the band.
+
+Walker regions
+~~~~~~~~~~~~~~
+
+The walker's root gate keeps its enable (*Clocks, resets and modes*). Two more gates and three moves take the
+free-running part down to the catch registers and the control:
+
+* The fill path's data registers (both registers' 512 data bits, and the second register's entry and bucket) move behind
+  the root gate. A response can be taken only for a pending entry, and the root gate is open while any entry is live. The
+  valid and tag of both fill registers stay on the free clock, so a response for an entry that is not pending is still
+  seen, dropped and counted.
+* The sample output's data registers and the request's address, tag and pick registers move behind the root gate,
+  because they load only in W5 or from a live miss entry.
+* The four input-buffer slots move behind an input gate enabled by the catch register's valid, which is the cycle in
+  which a slot is written.
+
+The sample FIFOs' edge registers at the top load only on their walker's ``smp_valid``, so their bank gate stays shut
+between samples.
+
+Clock plan
+~~~~~~~~~~
+
+The tree of each level is a short free-running trunk from the clock pin to the region gates and to the few free-running
+registers, and a subtree below each gate. We place no gate by hand. The placer puts each gate near its enable register
+and its subtree, and the tree builder balances the subtrees to the trunk. The top's insertion delay is then the trunk
+along the band, the gate and the deepest subtree, and the walker's the same inside the walker.
+
+Targets
+~~~~~~~
+
+We aim for at least 90% of flops behind a gate. Idle power is then the free-running trunk, the catch registers, the ring
+and leakage, aimed within 15% of full load, and one busy walker within 45%. An idle macro sees no enable activity.
+Measured on the layout of top sign-off 7, before the region gates (``make measure-power``, standard cells at the typical
+corner), they were 28.7% and 56.2%: the top's free-running tree and pin registers and the walkers' trees to 233 bank gates
+on their free clock drew most of the idle power.
 
 
 Test

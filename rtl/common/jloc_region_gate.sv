@@ -7,6 +7,7 @@ module jloc_region_gate (
   input  logic reset,
   input  logic wake,
   input  logic test_enable,
+  output logic open,
   output logic gated_clk
 );
 
@@ -22,5 +23,7 @@ module jloc_region_gate (
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
+
+  assign open = open_q;
 
 endmodule

@@ -83,12 +83,16 @@ module jloc_top
   localparam int DEAD_ENTRY = 31;
   logic [WALKERS-1:0][CHANNEL_SEGMENTS-1:0] channel_clk;
   logic [WALKERS-1:0] channel_wake;
+  logic [WALKERS-1:0] request_clk;
   logic dispatch_clk;
   logic dispatch_wake;
   logic intervals_busy;
   logic dispatch_busy;
   logic result_clk;
   logic sample_busy;
+  logic deal_soon;
+  logic result_open;
+  logic reorder_busy;
   logic node_clk;
   logic snapshot_busy;
   logic [4:0] count_events_next;
@@ -273,11 +277,18 @@ module jloc_top
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (walker_req_valid[k]) begin
-        req_addr_q[k] <= walker_req_addr[k];
-        req_tag_q[k] <= walker_req_tag[k];
-      end
+    // The request's address and tag pin registers load only with a request, so their gate opens on the walker's
+    // own request register, the one that the pin register of mem_w<k>_req_valid takes.
+    jloc_clock_gate u_request_gate (
+      .clk(core_clk),
+      .enable(walker_req_valid[k]),
+      .test_enable(scan_en),
+      .gated_clk(request_clk[k])
+    );
+
+    always_ff @(posedge request_clk[k]) begin
+      req_addr_q[k] <= walker_req_addr[k];
+      req_tag_q[k] <= walker_req_tag[k];
     end
 
     // The channel's return registers are spread over the whole south edge, byte by byte, so each quarter of
@@ -291,6 +302,7 @@ module jloc_top
         .reset(!core_rst_sync_n),
         .wake(channel_wake[k]),
         .test_enable(scan_en),
+        .open(),
         .gated_clk(channel_clk[k][s])
       );
 
@@ -474,6 +486,7 @@ module jloc_top
     .reset(!core_rst_sync_n),
     .wake((|count_events_next) || (|count_events) || snapshot_busy),
     .test_enable(scan_en),
+    .open(),
     .gated_clk(node_clk)
   );
 
@@ -517,6 +530,7 @@ module jloc_top
     .reset(!core_rst_sync_n),
     .wake(dispatch_wake),
     .test_enable(scan_en),
+    .open(),
     .gated_clk(dispatch_clk)
   );
 
@@ -600,6 +614,7 @@ module jloc_top
     .dispatch(dispatch),
     .idle(dispatch_idle),
     .busy(dispatch_busy),
+    .deal_soon(deal_soon),
     .walk_credit(walk_credit),
     .walk_valid(walk_valid),
     .walk_row(walk_row),
@@ -764,14 +779,18 @@ module jloc_top
     .mbist_fail(walker_mbist_fail[3])
   );
 
-  // Reorder buffer and sample unit. Every row in flight, every credit owed to a walker and every sample
-  // response keeps the region open. It opens with the queue and dispatcher too, since a row that is dealt
-  // takes its reorder slot at the same edge.
+  // Reorder buffer and sample unit. The region is opened by its events, not by rows in flight, which wait in
+  // the walkers for most of their time: a row that can leave at the next edge (it takes its reorder slot at the
+  // edge where it leaves), a walker's sample or error (one edge ahead of the FIFO's catch register), a sample
+  // response, a credit owed to a walker, a slot ready to drain or a position credit coming in, and the quiet window. The credit counts on the free clock
+  // take an issue or a drain only in a cycle whose region edge comes.
   jloc_region_gate u_result_gate (
     .clk(core_clk),
     .reset(!core_rst_sync_n),
-    .wake(dispatch_wake || !rob_empty || sample_busy || quiet || mem_s_rsp_valid || sample_rsp_valid_q),
+    .wake(deal_soon || (|smp_valid) || sample_busy || reorder_busy || pos_credit_q || quiet || mem_s_rsp_valid ||
+          sample_rsp_valid_q),
     .test_enable(scan_en),
+    .open(result_open),
     .gated_clk(result_clk)
   );
 
@@ -779,6 +798,8 @@ module jloc_top
   jloc_top_sample u_sample (
     .clk(result_clk),
     .free_clk(core_clk),
+    .scan_en(scan_en),
+    .open(result_open),
     .rst_n(core_reset_n),
     .epoch(epoch),
     .quiet(quiet),
@@ -810,6 +831,7 @@ module jloc_top
   jloc_top_reorder u_reorder (
     .clk(result_clk),
     .free_clk(core_clk),
+    .open(result_open),
     .rst_n(core_reset_n),
     .allocate(dispatch),
     .slot_free(slot_free),
@@ -822,7 +844,8 @@ module jloc_top
     .read_data_odd(rob_read_data_odd),
     .pos_credit(pos_credit_q),
     .pos_valid(position_valid),
-    .pos_data(position_data)
+    .pos_data(position_data),
+    .busy(reorder_busy)
   );
 
   jloc_regfile_128x64 u_rob0 (

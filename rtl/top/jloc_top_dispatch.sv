@@ -20,6 +20,7 @@ module jloc_top_dispatch
   output logic                              dispatch,
   output logic                              idle,
   output logic                              busy,
+  output logic                              deal_soon,
   input  logic [WALKERS-1:0]                walk_credit,
   output logic [WALKERS-1:0]                walk_valid,
   output logic [WALKERS-1:0][ROW_W-1:0]     walk_row,
@@ -55,6 +56,10 @@ module jloc_top_dispatch
   assign head_pop = load && head_valid;
   assign idle = !current_valid;
   assign busy = current_valid || (|walk_valid);
+
+  // A row can leave at the next edge only from an interval held or at the head, with the engine running, a free
+  // reorder slot and a walk credit held or arriving.
+  assign deal_soon = (head_valid || current_valid) && walk_enable && slot_free && ((|has_credit) || (|walk_credit));
 
   // current interval
   always_ff @(posedge clk) begin

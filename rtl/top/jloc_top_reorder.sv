@@ -9,6 +9,7 @@ module jloc_top_reorder
   input  logic        clk,
   input  logic        free_clk,
   input  logic        rst_n,
+  input  logic        open,
   input  logic        allocate,
   output logic        slot_free,
   output logic        empty,
@@ -20,7 +21,8 @@ module jloc_top_reorder
   input  logic [63:0] read_data_odd,
   input  logic        pos_credit,
   output logic        pos_valid,
-  output logic [63:0] pos_data
+  output logic [63:0] pos_data,
+  output logic        busy
 );
 
   localparam int CREDIT_W = 7;
@@ -45,20 +47,45 @@ module jloc_top_reorder
   end
 
   // valid bits
-  for (genvar i = 0; i < ROB_SLOTS; i++) begin : gen_slot
+  // The bits are kept in groups of eight that load together, so that synthesis gives each group a clock gate
+  // and a slot write or drain clocks only its own group.
+  localparam int GROUP = 8;
+
+  for (genvar g = 0; g < ROB_SLOTS / GROUP; g++) begin : gen_group
+    logic [GROUP-1:0] next_valid;
+    logic group_write;
+    logic group_drain;
+
+    assign group_write = (write_enable[0] && (write_address[0][6:2] == 5'(g))) ||
+                         (write_enable[1] && (write_address[1][6:2] == 5'(g)));
+    assign group_drain = drain_go && (drain_pointer[SEQ_W-1:3] == 5'(g));
+
+    for (genvar j = 0; j < GROUP; j++) begin : gen_bit
+      localparam int I = g * GROUP + j;
+
+      always_comb begin
+        if (write_enable[I % 2] && (write_address[I % 2] == 7'(I / 2))) begin
+          next_valid[j] = 1'b1;
+        end else if (drain_go && (drain_pointer == SEQ_W'(I))) begin
+          next_valid[j] = 1'b0;
+        end else begin
+          next_valid[j] = slot_valid[I];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_valid[i] <= 1'b0;
-      end else if (write_enable[i % 2] && (write_address[i % 2] == 7'(i / 2))) begin
-        slot_valid[i] <= 1'b1;
-      end else if (drain_go && (drain_pointer == SEQ_W'(i))) begin
-        slot_valid[i] <= 1'b0;
+        slot_valid[g * GROUP +: GROUP] <= '0;
+      end else if (group_write || group_drain) begin
+        slot_valid[g * GROUP +: GROUP] <= next_valid;
       end
     end
   end
 
   // in-order drain
-  assign drain_go = slot_valid[drain_pointer] && (pos_credits != '0);
+  // The credit count runs on the free clock, so a drain counts only in a cycle whose region edge comes.
+  assign drain_go = slot_valid[drain_pointer] && (pos_credits != '0) && open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +95,6 @@ module jloc_top_reorder
     end
   end
 
-  // A drain needs a valid slot, so drain_go is low whenever the region is closed.
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       pos_credits <= '0;
@@ -101,5 +127,8 @@ module jloc_top_reorder
 
   assign pos_data = data_odd ? read_data_odd : read_data_even;
   assign empty = (in_flight == '0) && !(|read_enable) && !pos_valid;
+
+  // work for the next clock: a slot ready to drain with a credit, or a read on its way to the pin register
+  assign busy = (slot_valid[drain_pointer] && (pos_credits != '0)) || (|read_enable) || pos_valid;
 
 endmodule

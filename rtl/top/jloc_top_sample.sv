@@ -10,6 +10,8 @@ module jloc_top_sample
   input  logic                              clk,
   input  logic                              free_clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              open,
   input  logic                              epoch,
   input  logic                              quiet,
   input  logic                              credit_wait_done,
@@ -75,7 +77,9 @@ module jloc_top_sample
       .WIDTH(FIFO_ENTRY_W)
     ) u_fifo (
       .clk(clk),
+      .free_clk(free_clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .credit_wait_done(credit_wait_done),
       .push(smp_valid[k]),
       .push_entry({smp_err[k], smp_seq[k], smp_qtag[k], smp_steps[k], smp_index[k]}),
@@ -103,7 +107,8 @@ module jloc_top_sample
     .grant(issue_grant)
   );
 
-  assign issue_go = (|issue_request) && !quiet && (sample_credits != '0);
+  // The credit count runs on the free clock, so an issue counts only in a cycle whose region edge comes.
+  assign issue_go = (|issue_request) && !quiet && (sample_credits != '0) && open;
 
   always_comb begin
     issue_entry = '0;
@@ -112,7 +117,6 @@ module jloc_top_sample
     end
   end
 
-  // An issue needs a FIFO head, so issue_go is low whenever the region is closed.
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       sample_credits <= '0;

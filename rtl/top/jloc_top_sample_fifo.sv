@@ -5,7 +5,9 @@ module jloc_top_sample_fifo
   parameter int WIDTH = 65
 ) (
   input  logic             clk,
+  input  logic             free_clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             credit_wait_done,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
@@ -28,8 +30,12 @@ module jloc_top_sample_fifo
   logic [WIDTH-1:0] push_entry_q;
 
   // Requests are caught in a register at the band's edge first. It takes the long wire from the walker, and the
-  // slots then load on a registered valid, which lets synthesis put their clock gates on it.
-  always_ff @(posedge clk) begin
+  // slots then load on a registered valid, which lets synthesis put their clock gates on it. The catch register
+  // runs on the free clock, since a walker may send in any cycle, and its fields behind a gate that the walker's
+  // own valid register opens.
+  logic entry_clk;
+
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       push_q <= 1'b0;
     end else begin
@@ -37,15 +43,31 @@ module jloc_top_sample_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      push_entry_q <= push_entry;
-    end
+  jloc_clock_gate u_entry_gate (
+    .clk         (free_clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    push_entry_q <= push_entry;
   end
 
   // slots
+  // The slots sit behind a gate of their own that the edge register's valid opens, so between samples
+  // only that gate's clock pin sees the region's clock, not the slots' eight bank gates.
+  logic slot_clk;
+
+  jloc_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (push_q),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge slot_clk) begin
       if (push_q && (write_pointer[POINTER_W-2:0] == (POINTER_W-1)'(i))) begin
         slots[i] <= push_entry_q;
       end
