@@ -1236,16 +1236,30 @@ module jloc_tb;
     end
   endtask
 
+  // below this many rows of 30 or 31 steps, run one_walker takes walks of 29 steps too
+  localparam int LONG_ROWS_MIN = 64;
+  localparam int ONE_WALKER_PERIODS = 300;
+
   // One walker stepping at full rate while the other three get a marked row now and then
   task automatic run_one_walker();
+    logic [34:0] candidate_rows [$];
+    int candidate_steps [$];
     logic [34:0] long_rows [$];
     logic [34:0] marked_rows [$];
+    int threshold;
+    int qualified;
+    longint unsigned long_steps;
+    int period;
     longint unsigned start;
     longint unsigned start_cycle;
     longint unsigned end_cycle;
     real start_ns;
     real end_ns;
     longint unsigned rate [4];
+    longint unsigned walks [4];
+    longint unsigned dispatched;
+    longint unsigned rows;
+    longint unsigned in_flight;
     int busy;
     longint unsigned others;
     watchdog_cycles = 120000;
@@ -1259,43 +1273,90 @@ module jloc_tb;
     for (int b = 0; b < bucket_count[CASE_MAIN]; b++) queue_rows(CASE_MAIN, 35'(b * 64 + 8), 4, 16'(b), cycle + 12 * b);
     wait_drained(20000);
 
-    // rows four apart go to one walker while every walker holds a credit
+    // longest walks of the case, 30 or 31 steps, or from 29 steps if too few rows have them
     for (int r = 0; r <= text_length[CASE_MAIN]; r++) begin
       walk_t w;
       w = walk(CASE_MAIN, 35'(r));
-      if (!w.err && w.steps >= 26) long_rows.push_back(35'(r));
-      if (w.steps == 0 && marked_rows.size() < 64) marked_rows.push_back(35'(r));
+      if (!w.err && w.steps >= MAX_STEPS - 2) begin
+        candidate_rows.push_back(35'(r));
+        candidate_steps.push_back(int'(w.steps));
+      end
+      if (!w.err && w.steps == 0 && marked_rows.size() < 64) marked_rows.push_back(35'(r));
     end
+    threshold = MAX_STEPS - 1;
+    qualified = 0;
+    foreach (candidate_steps[i]) if (candidate_steps[i] >= threshold) qualified++;
+    if (qualified < LONG_ROWS_MIN) threshold = MAX_STEPS - 2;
+    long_steps = 0;
+    foreach (candidate_rows[i]) begin
+      if (candidate_steps[i] < threshold) continue;
+      long_rows.push_back(candidate_rows[i]);
+      long_steps += longint'(candidate_steps[i]);
+    end
+    if (long_rows.size() < LONG_ROWS_MIN || marked_rows.size() < 3)
+      fail($sformatf("main case has %0d rows of %0d steps or more and %0d marked rows", long_rows.size(), threshold,
+                     marked_rows.size()));
+
+    // The period is the mean walk in LF steps, rounded down. Every walk also takes a final pass,
+    // so the busy walker is offered a little more than one pass per cycle and stays saturated.
+    period = long_rows.size() == 0 ? 1 : int'(long_steps / long_rows.size());
+    note($sformatf("%0d rows of %0d steps or more, %0d of 30 or more, one per %0d cycles", long_rows.size(), threshold,
+                   qualified, period));
+
+    // rows four apart go to one walker while every walker holds a credit
     phase = "pattern";
     start = cycle + 20;
-    for (int g = 0; g < 300; g++) begin
-      queue_rows(CASE_MAIN, long_rows[g % long_rows.size()], 1, 16'hb000 + 16'(g), start + 24 * g);
-      for (int m = 0; m < 3; m++) queue_rows(CASE_MAIN, marked_rows[(3 * g + m) % marked_rows.size()], 1, 16'hc000 + 16'(g), start + 24 * g);
+    for (int g = 0; g < ONE_WALKER_PERIODS; g++) begin
+      queue_rows(CASE_MAIN, long_rows[g % long_rows.size()], 1, 16'hb000 + 16'(g), start + period * g);
+      for (int m = 0; m < 3; m++)
+        queue_rows(CASE_MAIN, marked_rows[(3 * g + m) % marked_rows.size()], 1, 16'hc000 + 16'(g), start + period * g);
     end
     wait_until_cycle(start + 1500);
     start_cycle = cycle;
     start_ns = $realtime;
     read_counters();
+    window_top = top_counter;
     window_walker = walker_counter;
     wait_until_cycle(start_cycle + 4000);
     end_cycle = cycle;
     end_ns = $realtime;
     read_counters();
+    if (cycle > start + period * ONE_WALKER_PERIODS)
+      fail($sformatf("pattern ended in cycle %0d, before the window's last snapshot in cycle %0d",
+                     start + period * ONE_WALKER_PERIODS, cycle));
     busy = 0;
     for (int k = 0; k < 4; k++) begin
       rate[k] = (delta(walker_counter[k][1], window_walker[k][1]) + delta(walker_counter[k][8], window_walker[k][8])) * 1000
               / (end_cycle - start_cycle);
+      walks[k] = delta(walker_counter[k][0], window_walker[k][0]);
       if (rate[k] > rate[busy]) busy = k;
     end
+    dispatched = delta(top_counter[1], window_top[1]);
+    rows = dispatched * 1000 / (end_cycle - start_cycle);
     others = 0;
     for (int k = 0; k < 4; k++) if (k != busy && rate[k] > others) others = rate[k];
     if (others * 10 > rate[busy]) fail($sformatf("pattern did not isolate one walker: %0d, %0d, %0d, %0d steps per kcycle",
                                                 rate[0], rate[1], rate[2], rate[3]));
+    if (rate[busy] < 990) fail($sformatf("busy walker %0d stepped only %0d times per kcycle", busy, rate[busy]));
+
+    // A walker whose contexts are all in use holds back its walk credits and round robin passes
+    // it over, so it would start fewer than a quarter of the rows.
+    in_flight = delta(walker_counter[busy][0], walker_counter[busy][8]);
+    note($sformatf("%0d rows in the window, walks started %0d, %0d, %0d, %0d", dispatched, walks[0], walks[1], walks[2],
+                   walks[3]));
+    note($sformatf("walker %0d holds %0d walks at the window start and %0d at its end", busy,
+                   delta(window_walker[busy][0], window_walker[busy][8]), in_flight));
+    for (int k = 0; k < 4; k++)
+      if (walks[k] * 4 + 12 < dispatched || walks[k] * 4 > dispatched + 12)
+        fail($sformatf("walker %0d started %0d walks of %0d rows in the window, not a quarter", k, walks[k], dispatched));
+    if (in_flight >= 128) fail($sformatf("busy walker %0d holds %0d walks at the window end", busy, in_flight));
+
     $display("FIGURE one_walker_start_ns %0.1f", start_ns);
     $display("FIGURE one_walker_end_ns %0.1f", end_ns);
     $display("FIGURE one_walker_index %0d", busy);
     $display("FIGURE one_walker_busy_steps_per_kcycle %0d", rate[busy]);
     $display("FIGURE one_walker_other_steps_per_kcycle %0d", others);
+    $display("FIGURE one_walker_rows_per_kcycle %0d", rows);
     wait_drained(40000);
     phase = "end";
     check_counters();
