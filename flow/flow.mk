@@ -128,9 +128,11 @@ $(WALKER)/jloc_walker_%.lib: $(WALKER)/views_%.sig
 	$(WALKER_ENV) VIEW_CORNER=$* CORNERS=$* $(call run_pnr,flow/walker/views.tcl,$(WALKER)/8_views_$*.log)
 $(WALKER)/jloc_walker.lef: $(WALKER)/jloc_walker_slow.lib ;
 
-# layout picture for the run records
-$(WALKER)/jloc_walker.png: $(WALKER)/jloc_walker.gds flow/walker/picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+# layout picture for the run records: cells by unit, macros and pin groups.
+# KLayout runs with -z rather than -zz, since the labels are painted with Qt
+# fonts, which need its application object.
+$(WALKER)/jloc_walker.png: $(WALKER)/jloc_walker.def flow/walker/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd defname=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
 	  -rd png=$@ -r flow/walker/picture.py > $(WALKER)/picture.log 2>&1 || { tail -20 $(WALKER)/picture.log; exit 1; }
 
 # equivalence of the netlist after global placement with the RTL
