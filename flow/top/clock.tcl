@@ -43,11 +43,24 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -useful_skew $clock_useful_skew
 
 # register files onto the register tree
+# Each register file's clock pins get a root buffer of their own beside the macro, fed from the net that
+# feeds the leaf buffer of the nearest register on its clock, so the macro is clocked at the registers'
+# depth. Hung on that leaf instead, the two pins' 50 fF slowed the leaf: 149 ps of slew at the typical
+# corner in top sign-off 6 and, with the leaf's buffer made the root buffer, still 72 ps at the memory
+# test registers behind the queue's gate against the 60 ps limit.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set macro_pins [dict create]
 foreach {iterm partners} $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+    dict set macro_partners [[$iterm getInst] getName] $partners
+}
+dict for {name pins} $macro_pins {
+    set inst [$block findInst $name]
+    lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     set best_distance 0
-    foreach partner $partners {
+    foreach partner [dict get $macro_partners $name] {
         lassign [$partner getLocation] px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -55,21 +68,36 @@ foreach {iterm partners} $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect [[$best findITerm CLK] getNet]
-}
 
-# The two clock pins of a register file add about 50 fF to the leaf that takes them. Behind a
-# register file's own clock gate that leaf is a small one, whose buffer then gave 149 ps of slew at
-# the typical corner against the 60 ps limit, so each such leaf's buffer becomes the root buffer.
-foreach {iterm partners} $macro_clocks {
-    foreach pin [[$iterm getNet] getITerms] {
-        if {![$pin isOutputSignal]} continue
-        set driver [$pin getInst]
-        if {[[$driver getMaster] getName] ne $clock_root_buffer} {
-            replace_cell $driver $clock_root_buffer
+    # The feed is the leaf buffer's input, or the leaf itself where the tree left it without a buffer.
+    set feed [[$best findITerm CLK] getNet]
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set feed [[[$iterm getInst] findITerm A] getNet]
         }
     }
+
+    set label [string map {. _} $name]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_$label]
+    set net [odb::dbNet_create $block clknet_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+
+    # beside the pin edge, outside the macro's halo
+    set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
+    set box [$inst getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $halo}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "register file clock: $name on its own buffer, fed like [$best getName]"
 }
+global_connect
 
 # constraints against the built tree
 set ::clock_tree_built 1
