@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who saw only the requirements and the plan and worked concrete cases
 through it. A second review of the changed plan found DR-11 to DR-16. DR-17 to DR-24 come from our own reading while writing
-the specification, DR-25 to DR-28 from the first synthesis, scan insertion and bench runs, and DR-29 from the walker's layout
-as built. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
+the specification, DR-25 to DR-28 from the first synthesis, scan insertion and bench runs, DR-29 from the walker's layout
+as built, DR-30 to DR-36 from a review of the region clock gates (*Specification*, section Clock gating and power) made before
+their RTL by a reviewer who had no part in them, given the change and the specification, and DR-37 to DR-39 from a
+second such review of the event-driven reorder and sample region and the gates on request and sample catch registers. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
 their outcome.
 
 Bench runs are named by their ``+test=`` argument, and each of the eleven sign-off runs passes in both simulators that the
@@ -159,17 +161,21 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The middle cut still carries about 1,450 wires at worst (scan, MBIST and resets of two walkers and request channels that
        may cross included), which needs 80 um at half the M4 and M6 tracks against a band of 82 um.
      - moderate, the die height may grow
-     - None yet beyond DR-15. The band height is checked by global route, and request channels stay on their own side of
-       the middle where the fabric's order allows.
-     - Run top_groute (DR-9) counts 1,600 nets across the cut instead of about 1,450, and they take 59% of the horizontal
-       tracks instead of the planned half. Its only 2 overflow edges lie near the south pin edge, not at the middle. Open
-       until the route on the routed walker.
+     - The band keeps its height of about 84 um. The walker was widened rather than made taller when its outline joined
+       the limits, which keeps the band, and of three outlines tried the wider walker left the middle cut with the most
+       room (runs record *Outline trials*).
+     - Final layout (commit 7ff7528, ``make top-gds`` in the clean checkout of the release run): the global route that the
+       router follows counts 1,797 nets across the middle cut at 63% of its usable horizontal tracks (M2 46%, M4 62%, M6
+       60%). One gcell edge near the south pins just east of the register files (x 49 to 51 um) has 103% of its free tracks,
+       none at the middle, and detailed routing ends with no violation. Closed.
    * - DR-19
      - The plan did not say what a miss does when its line has no live entry and every entry is live.
      - moderate, a stall or a lost walk depending on the RTL
      - The walk goes back to ready and retries, as with a filled entry.
-     - No run is known to reach this case. The pipeline models never have more lines than entries, and no bench run counts
-       it. Open.
+     - Bench run misses, phase "full miss table": with fills held, all 24 entries of each walker are live on other
+       lines, and rows on eight more lines must retry (152 to 201 misses per walker counted against 32 walks) and
+       finish with their right positions once the fills come, with one request per line. Passes in both simulators,
+       RTL of commit c2fbf4c.
    * - DR-20
      - The top stops returning interval credits outside RUN. If the credits of entries freed during a drain were dropped, the
        sender would lose some at every stop and end with none.
@@ -181,17 +187,21 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - "A core reset that happened while the ring was not in reset" can be read two ways, and the epoch after power-up depends
        on the release order.
      - minor, the testbench cannot predict request tags
-     - The rule is stated on the synchronized resets in *Interface*, section Epoch. No function depends on the starting value.
-     - Every bench run checks the epoch in every request tag and passes. Each power-up in the bench releases ``ring_rst_n``
-       4 core cycles before ``core_rst_n``, and the epoch starts at 0. A power-up with the ring reset released well before
-       the core's, where the epoch starts at 1, is not run.
+     - *Interface*, section Epoch, now defines a core reset alone as one that begins while the core's copy of the ring
+       reset is released. A core reset that begins with the ring reset asserted, as at every power-up, leaves the epoch
+       at 0 whichever reset is released first.
+     - Bench run core_reset ends with a power-up whose ring reset is released 200 ring cycles before the core's, every
+       request tag checked (epoch 0), then a core reset alone (epoch 1). This check first ran against the earlier
+       wording, which gave 1 after such a power-up, and failed on the design, which keeps 0; the specification was
+       then settled on 0. Passes in both simulators.
    * - DR-22
      - A ``SNAPSHOT`` write while the core is in reset has no fixed outcome.
      - minor
      - None in hardware, because software can wait. The outcome is free, and software writes ``SNAPSHOT`` again once
        ``STATUS`` bit 0 reads 0.
-     - Not covered. No run writes ``SNAPSHOT`` during a core reset. Bench run idle reads every counter during a core reset
-       (0 with the reset flag) and passes.
+     - Bench run idle, phase "snapshot in reset": ``SNAPSHOT`` is written to every node during a core reset and again
+       across its release. Every write is acknowledged, the next snapshot after the reset completes and reads 0, and
+       the snapshot after the following job matches the bench's counts. Passes in both simulators.
    * - DR-23
      - The ring has no credits, so a frame sent in the first ring cycles after a ring reset is lost without a reply.
      - minor
@@ -232,8 +242,10 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        four walkers at one pass per cycle can give at most 4,000 x 15.3 / 16.3 = 3,755 LF steps alone.
      - moderate, throughput goal met only under the wider count
      - None in hardware, because each walker already makes one pass per cycle and the final step reads its bucket like an
-       LF step. *Interface* defines the figure with the final step counted. Whether the goal means that count is open.
-     - Run workload, lf_steps_per_kcycle 3,822 and lf_only_steps_per_kcycle 3,590. Open.
+       LF step. The specification's goal counts steps as index bucket reads, so the final marker read counts, and the
+       goal is the sum of counters 0x11 and 0x18. The LF-only figure is reported beside it.
+     - Run workload, lf_steps_per_kcycle 3,822 and lf_only_steps_per_kcycle 3,590 (bench of the commit that closed this
+       row). Closed.
    * - DR-29
      - As built, the walker is 127.17 by 110.16 um and takes all 64 return bytes at x 2 to 77 of its south edge. Byte 63 of
        walker 0 then runs from the east end of the top's south edge to x about 99 um, about 570 um, up to 530 ps at SS,
@@ -242,3 +254,88 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - None needed. The walker budget of 0.75 ns still covers it, 80 + 530 + 60 ps with 80 ps to spare (*Walker port
        budgets*).
      - Flat timing on byte 63 of walker 0, layout of top sign-off 7: +250.1 ps of setup at SS into the walker.
+   * - DR-30
+     - With the reorder and sample region enabled by rows in flight alone, the last position's read and output
+       register are loaded at the edge after the in-flight count reaches 0, and the region then closes with
+       ``pos_valid`` high. The position pin stays high with old data and no credit, counter 0x12 runs away, and DRAIN
+       never ends because the reorder buffer never reads empty.
+     - serious, a hang and false positions at the end of every burst
+     - The region's busy term is a reorder buffer that is not empty: a row in flight, a read, or a position in the
+       output register.
+     - Every bench run drains its bursts through the reorder buffer with the region gated, checks that no position leaves
+       without a credit and that all credits are back when the engine is idle; all 22 runs pass in both simulators (bench
+       of commit 6f27ec2). The second review ran a monitor of every region register over the eleven runs and saw none
+       change in a cycle whose region edge did not come.
+   * - DR-31
+     - If the core side of the top node's snapshot request synchronizer sat behind the node's gate, a snapshot of an
+       idle top would never be taken, because the only term that opens the gate is the synchronized request itself.
+     - minor as written, a hang if built that way
+     - The synchronizer's core side and the core status stay on the free clock. The gate opens on the synchronized
+       request that has not been acknowledged.
+     - Bench run idle, phase "wake-up": a ring snapshot of every node in the first ring cycle after an idle stretch of
+       over 5,000 cycles, every counter compared with the bench's counts. Passes in both simulators.
+   * - DR-32
+     - With return tags held outside the window, a response that comes after the window has closed (which breaks the
+       fabric's 1,000-cycle rule) reaches the walker with the last tag of the window. If that tag names an entry whose
+       request is still waiting for a credit, the walker takes old data as that entry's bucket.
+     - minor, needs a fabric that breaks its rule
+     - At the clock after the window closes, the tag register takes entry 31, which is never allocated, so such a
+       response is dropped and counted.
+     - Bench run errors sends responses for free entries while the engine is idle, after the window has closed, and
+       they are dropped and counted. The failing case itself, a late response while an entry waits for a request
+       credit, breaks the fabric's response rule and is not run.
+   * - DR-33
+     - With ``test_mode`` on a region gate's test enable, the gate is open in shift and capture alike, so a stuck enable
+       register or gate latch passes every scan pattern and MBIST, and the region is never clocked in ``func``.
+     - minor, a fault that test misses
+     - The region gates and the walker's input gate take ``scan_en`` on their test enable, so they are open while the
+       chains shift and follow their scanned enable registers in capture.
+     - ``make scan-shift`` on the final netlists shifts all 96 chains with every gate open (100 cases pass). No capture
+       pattern is run, so a stuck enable being caught is reasoned, not shown.
+   * - DR-34
+     - Enabled by a live walk in walker k, channel k's gate would be open for about 11 of every 24 cycles in the
+       one-walker workload, where the three quiet walkers take 0-step rows and never request.
+     - minor, one-walker power
+     - Channel k opens on a request leaving walker k or its pin register, and stays open through the window. The request
+       pin registers stay on the free clock with their own bank gate, and no count of live walks is needed.
+     - ``make measure-power``: with the region gates, one walker busy fell from 56.2% to 50.3% of full load (runs record
+       *Power: region gates and windows*); this row's term is one part of that change and was not measured alone.
+   * - DR-35
+     - The sample FIFOs' edge registers loaded in every cycle, so in the one-walker workload, with the region open, the
+       three quiet walkers' 195 flops were clocked every cycle.
+     - minor, one-walker power
+     - The edge register loads only on its walker's ``smp_valid``.
+     - As DR-34: part of the change measured in the runs record *Power: region gates and windows*, not measured alone.
+   * - DR-36
+     - Each channel's 512 return registers lie next to their pins along the whole south edge, so one gate per channel
+       would run four gated clock spines along the band beside the free trunk, where the middle cut has few tracks
+       to spare.
+     - minor, clock wiring in the band
+     - Each channel has one gate and enable register for each quarter of the south edge, all with the same terms.
+     - The top layout of the final run places the sixteen channel gates each within its quarter of the band, and ``make
+       measure-clock`` reports the top's tree with every gate group (runs record *Power: region gates and windows*).
+   * - DR-37
+     - With the reorder and sample region opened by its events, a position credit that arrives while slots are ready
+       and the region is closed is counted on time, but the region opens one edge later, so the position leaves one
+       cycle later than with the region open (6 cycles from ``pos_credit`` to ``pos_valid`` against 5), which the
+       wake-up rule of *Interface* does not allow.
+     - minor, latency seen at a port
+     - The position credit's pin register is a term of the region's enable.
+     - The second review's own case (the position sink's credits held while 100 rows queue, then released) gave 6 cycles
+       from ``pos_credit`` to ``pos_valid`` against 5 before the fix. That case is not in the bench; after the fix the term
+       is covered only by the position and credit checks of every run.
+   * - DR-38
+     - An interval held by the dispatcher while it waits for a walk credit or a free reorder slot kept the reorder and
+       sample region open with nothing to do: 41% of the cycles of run misses and 18% of run one_walker.
+     - minor, power
+     - The term is a row that can leave at the next edge: an interval held or at the head, the engine running, a free
+       reorder slot and a walk credit held or arriving.
+     - ``make measure-power``: with this term and the one-walker window on the longest walks, one walker busy measured
+       45.8% of full load against 46.9% before (runs record *Power: region gates and windows*).
+   * - DR-39
+     - The request, sample-catch and sample-slot gates take ``scan_en`` on their test enable, while *Interface*,
+       section Test pins, said that every gate takes ``test_mode``. A scan set-up written from it would expect those
+       registers clocked in every capture cycle.
+     - minor, documents only
+     - *Interface* and the specification name the gates on ``scan_en`` and what they do in a capture cycle.
+     - Documents of the commit that added the gates.

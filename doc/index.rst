@@ -25,6 +25,9 @@ is built in ASAP7 at 800 MHz as a top level, ``jloc_top``, with four copies of o
      - clocks, resets, release order, pin edges, power pins, modes and hand-off views for chip integration
    * - `Protocol models <protocol_models.html>`__
      - the Murphi models of the walker's miss protocol, their results, findings and limits
+   * - `Power <power.html>`__
+     - the power windows and how power is measured, power by level and group, the ratios, SRAM enables, IR drop and
+       clock trees
    * - `Verification <verification.html>`__
      - the testbench, model, four-state and scan shift runs with their results and the open points
    * - `Design review <design_review.html>`__

@@ -1,42 +1,172 @@
 Integration notes
 =================
 
-Jabbah-LOC is delivered as one hard block, ``jloc_top``, which already contains its four walker partitions. The chip places
-four copies, one beside each HBM3 stack, with the south edge toward the memory fabric. This note lists what the chip must
-provide and what it gets. Ports, formats and the rules at each port are specified in *Interface*.
+Jabbah-LOC is delivered as one hard block, ``jloc_top``, a rectangle of 616.6 by 196.3 um that already contains its
+four walker partitions and all 19 SRAM macros. The chip places four copies, one beside each HBM3 stack, with the south
+edge toward the memory fabric. The block is built in R0, and the pin order below is the fabric's in that orientation.
+Ports, formats and the rules at each port are specified in *Interface*. This note says what the chip must provide and
+what it gets.
 
-Clocks
-------
+Coordinates and layout figures here come from the final layout, which ``make signoff`` built from a clean checkout of
+commit 7ff7528 (the final build). The figures that still come from an earlier run name it. The chip's floorplan should
+read the pins from the files named below rather than from these tables.
+
+The outline is among the locked limits: 121,039 um² for the top against at most 122,000, and 15,110 um² for the walker
+(137.16 by 110.16 um) against 14,800 to 15,400 (``die_area_um2`` of the final build's sign-off runs). The four walkers
+stand in a row along the north edge, at x = 15.984, 165.120, 314.256 and 463.392 um and y = 85.008 um, with channels of
+11.976 um between them (``COMPONENTS`` of ``build/jloc_top/jloc_top.def``).
+
+
+Pins
+----
+
+Every signal pin is on the south or west edge. The north and east edges have no pins. Each pin is a 0.024 by 0.084 um
+shape that touches the die edge, so its centre lies 0.042 um inside the outline, and it sits on the block's own M5 or M4
+tracks (0.048 um pitch, 0.012 um offset from the block's origin). The chip's tracks, on the kit's pattern, line up with
+the pins when the block's origin sits on a multiple of 0.048 um. Every input and output except the clocks, resets, scan
+and test pins is registered next to its pin inside the block.
+
+``flow/top/pins.tcl`` sets the order and the spacing from the port lists and the edge margins. No make target writes a
+plain pin table. The coordinates are in the ``PINS`` section of ``build/jloc_top/jloc_top.def``, which
+``make top-final`` writes, and in the abstract of the hand-off views (``build/handoff/jloc_top/jloc_top.lef``). The
+tables below give the pin centres along each edge, in um from the block's lower-left corner, as read from the final
+build's DEF.
+
+South edge
+~~~~~~~~~~
+
+The 2,520 south pins are all on M5, spread evenly from x 2.172 to 614.412. Most stand 0.240 um apart (five M5 tracks),
+and every 15th or 16th step is 0.288 um (six tracks). From west to east they follow the memory fabric's order. The four
+return channels are interleaved byte by byte, so byte 0 of walkers 0, 1, 2 and 3 comes first, then byte 1 of each, and
+so on. Each return channel's valid and tag stand just west of its byte 0. The request channels, the sample channel and
+the two links sit together in the middle, between bytes 31 and 32. Within each group, bits run from bit 0 in the west to
+the highest bit in the east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 64
+   :widths: 22 18 8 52
 
-   * - clock
+   * - group
+     - x (um)
+     - pins
+     - order, west to east
+   * - return, first half
+     - 2.172 to 257.628
+     - 1,052
+     - for k = 0 to 3, ``mem_w<k>_rsp_valid``, ``mem_w<k>_rsp_tag`` and byte 0 of ``mem_w<k>_rsp_data``, then bytes 1
+       to 31 of ``mem_w0`` to ``mem_w3`` in turn
+   * - walker requests
+     - 257.868 to 294.540
+     - 152
+     - for k = 0 to 3, ``mem_w<k>_req_valid``, ``mem_w<k>_req_addr``, ``mem_w<k>_req_tag``, ``mem_w<k>_req_credit``
+   * - interval link
+     - 294.780 to 310.620
+     - 66
+     - ``ivl_valid``, ``ivl_data``, ``ivl_credit``
+   * - sample request
+     - 310.860 to 326.412
+     - 65
+     - ``mem_s_req_valid``, ``mem_s_req_addr``, ``mem_s_req_tag``, ``mem_s_req_credit``
+   * - sample response
+     - 326.652 to 349.500
+     - 95
+     - ``mem_s_rsp_valid``, ``mem_s_rsp_tag``, ``mem_s_rsp_data``
+   * - position link
+     - 349.740 to 365.532
+     - 66
+     - ``pos_valid``, ``pos_data``, ``pos_credit``
+   * - return, second half
+     - 365.772 to 614.412
+     - 1,024
+     - bytes 32 to 63 of ``mem_w0`` to ``mem_w3`` in turn, ending with ``mem_w3_rsp_data[511]``
+
+Because the block's order is the fabric's, the chip's wires from the fabric run straight south. The whole 512-bit
+return of each walker spans the full edge, which the block's band absorbs (*Floorplan*, section Regions).
+
+West edge
+~~~~~~~~~
+
+The 267 west pins are all on M4, from y 2.172 to 194.124. They stand 0.72 um apart (15 M4 tracks), and 0.768 um
+(16 tracks) at nine places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - y (um)
+     - pins, north to south
+   * - 194.124 to 159.468
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[47]``
+   * - 158.748 to 152.988
+     - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``test_mode``, ``scan_en``, ``mbist_en``,
+       ``mbist_done``, ``mbist_fail``
+   * - 152.268 to 95.244
+     - ``scan_in[0]`` to ``scan_in[79]``
+   * - 94.524 to 37.548
+     - ``scan_out[0]`` to ``scan_out[79]``
+   * - 36.828 to 2.172
+     - ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[47]``
+
+
+Clocks and boundary timing
+--------------------------
+
+Both clocks enter on the west edge and are asynchronous to each other, so the chip needs no phase relation between them.
+The block generates no clock of its own. Each clock must run while its reset is asserted, because all logic except the
+reset synchronizers resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - pin
+     - location (um)
      - frequency
-     - source and use
+     - source
    * - ``core_clk``
-     - 800 MHz
-     - the HBM3 clock at 6.4 Gb/s divided by eight, the same clock as the fabric and both links
+     - west edge, y 158.748 (M4)
+     - 800 MHz, 100 MHz in ``shift``
+     - the HBM3 clock at 6.4 Gb/s divided by eight, the clock of the fabric and both links
    * - ``ring_clk``
+     - west edge, y 158.028 (M4)
      - 100 MHz
-     - the register ring, asynchronous to ``core_clk``
-   * - both in ``shift``
-     - 100 MHz
-     - from the tester
+     - the ring master's clock, asynchronous to ``core_clk``
 
-Both clocks enter on the west edge. The block generates no clock of its own and needs no phase relation between the two. The
-port budgets count from the mean arrival of each clock at the block's port registers, so the chip's tree must allow for the
-block's insertion delay: 673 ps from the clock pin to the registers in top sign-off 7.
+The port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. The chip's
+tree must therefore treat each clock pin of the block as a sink with the insertion delay below, so that the partners'
+registers and the block's port registers see one edge. These figures are from top sign-off 7 and will be replaced by
+those of the final build's sign-off run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 45 55
+
+   * - figure, top sign-off 7
+     - value
+   * - ``core_clk`` latency, pin to registers, mean
+     - 673 ps at SS (0.63 V, 100 C), 484 ps at TT, 375 ps at FF
+   * - ``ring_clk`` latency, pin to registers, mean
+     - 535 ps at SS, 386 ps at TT, 300 ps at FF
+   * - clock skew
+     - 37 ps
+   * - port registers, furthest from the mean arrival
+     - 27 ps
+   * - worst clock-pin slew at TT
+     - 58 ps
+
+The outside delays below are those the block was signed off against, with 35 ps of setup and 8 ps of hold uncertainty
+on each clock and 5% OCV. Every minimum delay is 0, counted from the same mean arrival. Inputs are timed with a
+``BUFx2_ASAP7_75t_R`` driver and outputs with a 10 fF load, so the chip's drivers must be at least that strong and its
+loads no larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
 
    * - ports
      - clock
-     - outside delay in
-     - outside delay out
+     - outside, input
+     - outside, output
    * - ``mem_*``
      - ``core_clk``
      - 0.50 ns
@@ -49,118 +179,421 @@ block's insertion delay: 673 ps from the clock pin to the registers in top sign-
      - ``ring_clk``
      - 4.0 ns
      - 4.0 ns
-
-Resets
-------
-
-``core_rst_n`` and ``ring_rst_n`` are low active. Each may be asserted at any time, without regard to its clock, and its
-release is synchronized inside the block. Logic resets synchronously, so each clock must run while its reset is held.
-
-- Hold ``core_rst_n`` low for at least 16 core cycles and ``ring_rst_n`` for at least 4 ring cycles, with both clocks running.
-  The walkers see each reset one stage later than the top, and each register must see it on at least one edge.
-- At power-up, assert both resets together and keep them overlapping for at least 16 core cycles. The reset epoch is cleared
-  only while both are asserted.
-- The interval sender, the position sink and the memory fabric share ``core_rst_n`` with the block. Their releases may differ
-  from the block's by at most 8 core cycles.
-- The fabric must deliver every response within 1,000 core cycles of its request. After each core reset the block sends no
-  memory request for 1,024 cycles and drops whatever arrives in that time.
-- A ring master waits 4 ring cycles after ``ring_rst_n`` rises before it sends a frame.
-
-Release ordering
-~~~~~~~~~~~~~~~~
-
-The two resets may be released in either order. We suggest releasing ``ring_rst_n`` first, so that software can write the
-configuration while the core is still in reset, and then ``core_rst_n``. The epoch then starts at 1 instead of 0, and no
-function depends on which. After the core release the block needs a little over 1,024 core cycles (the quiet window, with the
-tag sweep inside it, and the return of the first walk credits) before the first row is dispatched, and interval credits start
-16 cycles after the release, as soon as the engine is enabled.
-
-A core reset alone leaves the configuration and the ring as they are. A ring reset alone
-clears the configuration and stops the engine after it drains.
-
-Pin edges
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 18 58
-
-   * - edge
-     - pins
-     - layers
-     - contents
-   * - south
-     - 2,520
-     - M5, M7
-     - the four walker channels, sample channel, interval link and position link in the fabric's pin order
-   * - west
-     - 267
-     - M4, M6
-     - clocks, resets, ring, scan and MBIST pins
-   * - north, east
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - ``core_clk``
+     - 0.20 ns
+     - 0.65 ns
+   * - ``scan_in``, ``scan_out`` in ``func`` and ``bist``
+     - the chain's clock
+     - 0.20 ns (ring chains 5.0 ns)
+     - 0.45 ns (ring chains 5.0 ns)
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - the chain's clock
+     - 5.0 ns
+     - 5.0 ns
+   * - ``core_rst_n``, ``ring_rst_n``
      - none
+     - 1.25 ns from the pin, no hold check
      -
-     -
 
-Every south pin is registered next to the pin inside the block. The return channels are interleaved byte by byte over the
-whole south edge, and the block's pin order is the fabric's, so the chip's wires from the fabric run straight south.
+The ``mbist_en`` and scan budgets assume that the tester's registers sit beside the west pins. ``scan_en`` and
+``test_mode`` are held constant in each mode by case analysis, so the tester must change them only while both clocks are
+stopped.
 
-Power
------
+The top's sign-off run of the final build gave a worst setup slack of +20.8 ps and a worst hold slack of +7.1 ps (its
+figures ``setup_slack_ns`` and ``hold_slack_ns``). Top sign-off 7 had given +89.1 ps of setup at SS and +10.8 ps of
+hold at FF, worst over the three modes.
 
-The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the slow corner). Its supply pins are the M9 mesh
-under the bump sites, a 50 um grid with ``VDD`` and ``VSS`` on alternate sites. Signals use M1 to M7, so M8 and M9 carry
-power only and the chip may route nothing over the block on them. The block's share of the static drop is 1.6% for the top
-and 0.8% inside each walker at full-load power, 3% at 1.25 times that power. The full-load figure is
-103.0 mW in the workload window at the typical corner, 98.4 mW of it in the macros and the walkers (top sign-off 7).
 
-Modes
------
+Resets and start-up
+-------------------
+
+``core_rst_n`` and ``ring_rst_n`` are low active. Each may be asserted at any time, without regard to its clock, and is
+released through a two-flop synchronizer in the top. The walkers take each reset one register stage later, and the top's
+logic takes the same stage, so both levels leave reset in the same cycle. The specification sets no minimum pulse. The
+shortest pulses that the testbench applies are 12 core cycles on ``core_rst_n`` and 4 ring cycles on ``ring_rst_n``,
+both with the clocks running, and the chip should hold each reset at least that long.
+
+While a domain is in reset its ports take nothing: no credits are returned, every request and valid output is low, and
+ring frames are dropped. The rules for the partners that share ``core_rst_n`` are the following (*Interface*, section
+Fabric and link partners).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 65 35
 
-   * - mode
-     - pins
-     - use
-   * - ``func``
-     - ``scan_en`` = 0, ``test_mode`` = 0, ``mbist_en`` = 0
-     - normal operation
-   * - ``shift``
-     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
-     - scan shift through 80 chains of at most 500 flops: 338 on each walker core chain, 178 on each walker ring chain,
-       and 280 to 441 on the top's own 16 chains (``make scan-shift``, layout of top sign-off 7)
-   * - ``bist``
-     - ``mbist_en`` = 1 from before the reset release, ``scan_en`` = 0, ``test_mode`` = 0
-     - March C- on all 19 macros at speed, result on ``mbist_done`` and ``mbist_fail`` and in ``STATUS`` bits 3 and 4
+   * - rule
+     - figure
+   * - largest difference between the release of ``core_rst_n`` at the block and at any partner
+     - 8 core cycles
+   * - a receiver, block or partner, returns its initial credits one per cycle, starting after its own release by
+     - 16 core cycles
+   * - the fabric's longest time from a request at the pin to its response at the pin
+     - 1,000 core cycles
+   * - after each core reset release the block sends no memory request, and drops and counts every response, for
+     - 1,024 core cycles
+   * - each walker channel takes return data only within this time after each of its requests
+     - 1,024 core cycles
 
-In ``bist`` the function ports are not used, so the fabric and link partners keep their valid inputs low. Scan chains 0 to 15
-belong to the top, and chains 16 + 16k to 31 + 16k to walker k, of which the last one of each walker is on ``ring_clk``.
+The 16-cycle credit wait covers the 8-cycle release difference with room for the synchronizer and the walker's extra
+stage. The 1,024-cycle quiet window catches every response to a request issued before the reset, because the fabric
+answers within 1,000 cycles. A one-bit reset epoch in every request tag (bit 5 of ``mem_w<k>_req_tag``, bit 29 of
+``mem_s_req_tag``) rejects the rest, since a response whose epoch is not the current one is dropped and counted.
 
-Hand-off views
---------------
+The epoch is cleared in every core cycle in which the core reset and the top's core-clock copy of the ring reset are
+both asserted. Every power-up therefore leaves the epoch at 0, whichever reset is released first, and the first
+requests after power-up carry 0 in their epoch bit. A core reset alone, one that begins while the ring reset is
+released, toggles the epoch at its release. If the ring reset is asserted at any time during such a core reset, the
+epoch is cleared and stays 0. A ring reset alone leaves it as it was (*Interface*, section Epoch).
 
-The Makefile builds the following for ``jloc_top``, and the same for ``jloc_walker``, which the top's own build uses. None of
-them is committed.
+Power-up
+~~~~~~~~
+
+We suggest this sequence. It is the one the testbench runs, except that the release order is free.
+
+1. Start both clocks and hold both resets low, with ``scan_en`` and ``test_mode`` low. Set ``mbist_en`` now if a memory
+   test is to run, and keep it low otherwise. The resets must overlap while both clocks run, so that the epoch is
+   cleared. The testbench holds them together for 48 core cycles.
+2. Release ``ring_rst_n``. A ring master waits 4 ring cycles before its first frame.
+3. Release ``core_rst_n`` and its partners within 8 core cycles of each other. Releasing the ring first lets software
+   write the configuration while the core is still in reset.
+4. Write the configuration by broadcast and set ``CONTROL`` bit 0 of node 0 (see Register ring below).
+5. Send intervals as interval credits arrive. They start 16 core cycles after the core release, once the engine is in
+   RUN. The first row is dispatched a little over 1,024 core cycles after the release, when the quiet window has passed
+   (the walkers' tag sweep runs inside it) and the walkers have returned their first walk credits.
+
+One domain alone
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - view
-     - contents
-   * - GDS
-     - the routed layout with the walkers and the macros' layouts merged in
-   * - LEF
-     - the abstract: outline, pins with their layers, supply pins, obstructions
-   * - Liberty
-     - one timing view each for SS, TT and FF, each written in a session of its own from an SDC without driving cells
-   * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - the extracted parasitics of the routed layout
-   * - SDC
-     - one file each for ``func``, ``shift`` and ``bist``
+   * - reset
+     - what the chip sees
+   * - core alone
+     - every walk, queued interval and credit of the core domain is lost and gives no position. Configuration and ring
+       are kept, and if ``CONTROL`` bit 0 is still 1 the engine returns to RUN after the release, with the epoch
+       toggled, the quiet window and the credit restart. The partners must be reset with it
+   * - ring alone
+     - configuration to 0 and ``CONTROL`` bit 0 cleared, so the engine drains and stops with its old shadow values.
+       Frames in the ring are lost without a reply. Epoch and core counters are kept, and software writes ``SNAPSHOT``
+       again before it reads counters
 
-Figures that rest on the macros' typical-only views are estimates. The sign-off state of each level is given in the README.
+The full rules, port by port, are in *Interface*, section Resets.
+
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk``. A frame enters at ``ring_in``, passes node 0 (the top) and walkers 0 to 3
+(nodes 1 to 4), and leaves at ``ring_out``. Frames may enter in every ring cycle. The ring has no credits and no
+back-pressure, and each frame that enters leaves exactly once, in order, after a fixed latency that no run has measured.
+A ring master therefore matches replies to requests by their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [31:0]
+     - data
+   * - [39:32]
+     - address
+   * - [42:40]
+     - node
+   * - [43]
+     - reset flag, set in a reply to a read of a core counter while that node's core is in reset
+   * - [45:44]
+     - reserved, 0
+   * - [47:46]
+     - opcode: 0 read, 1 write, 2 broadcast write, 3 reply
+
+Nodes are addressed by position. A read or write whose node field is 0 belongs to the first node that sees it, and every
+other node decrements the field as it passes the frame on. A read comes back as a reply with the register's value and a
+write as a reply with its data unchanged. A broadcast write acts on every node that has the address and comes back
+unchanged. A read or write whose node field is above 4 leaves ``ring_out`` with the field reduced by five, so engines
+chained on one ring are reached as node 5e + n for node n of the e-th engine downstream. No run has chained two engines.
+
+Examples of frames as sent, in hex:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - frame
+     - meaning
+   * - ``4000_0000_0001``
+     - write 1 to ``CONTROL`` (0x00) of node 0, which starts the engine
+   * - ``8008_0010_0000``
+     - broadcast write of line 0x100000 to ``INDEX_BASE`` (0x08), which reaches all four walkers
+   * - ``0311_0000_0000``
+     - read of counter 0x11 (LF steps) of node 3, which is walker 2
+
+Counters are read from a snapshot. Software writes ``SNAPSHOT`` (0x0F) of a node, waits until ``STATUS`` bit 5 of that
+node reads 1 and then reads the counters, which stay still until the next snapshot. The configuration registers are
+written only while ``CONTROL`` bit 0 is 0. The register map is in *Interface*, section Register ring.
+
+After ``ring_rst_n`` rises, frames in the first 3 ring cycles may be dropped, and frames from the fourth on are taken.
+That is why a ring master waits 4 ring cycles after the release. A frame lost this way gets no reply.
+
+
+Clock gating seen from outside
+------------------------------
+
+Inside, the block stops the clock of every region that has no work. At the top these are the sixteen return-channel
+gates (one for each quarter of the south edge and walker), the queue and dispatcher, the reorder and sample region and
+the ring node, together with gates on the request pin registers and the sample FIFOs. Each walker has its root gate and
+an input gate. Only the registers that must see a new transfer in any cycle stay on the free-running clock: the reset
+synchronizers, the engine control, the pin register of every valid and credit, the catch registers that load on a
+valid, the credit counters and the gates themselves. Each region gate's enable comes straight from a register and
+includes the core reset, so every region is clocked through a reset (*Specification*, section Clock gating and power).
+
+None of this is seen at the ports. Every input may carry a transfer in any cycle, the first cycle after an idle stretch
+of any length included, and is taken with the same latency as in a busy cycle. No partner sends a wake-up request or
+waits for one. This holds because each catch register is clocked in every cycle, and the region behind it is clocked
+from the cycle in which the catch register holds the transfer, or from the cycle before where the region must act at
+once. An interval on ``ivl_valid``, for example, is taken at the pin at edge 0, which also opens the queue, and written
+into the queue at edge 1, as in a busy engine. A credit is counted at the edge after its pin register, on the free
+clock. The case of every input is given in *Interface*, section Idle stretches and wake-up.
+
+The chip therefore need not gate the block's clocks itself, and every run of the project keeps both clocks running.
+In test modes the gates behave as described under Test access below.
+
+
+Power grid hookup
+-----------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS and 0.77 V at FF). Its supply pins are
+the vertical M9 straps of its mesh, 114 of each net, 1.6 um wide and 5.4 um apart. ``VDD`` straps are centred at
+x = 1.58 + 5.4n um and ``VSS`` straps at x = 4.28 + 5.4n um (n = 0 to 113), and they run from y 0.78 (``VSS`` 1.071) to
+195.219 um. M8 carries 36 horizontal straps of each net with the same width and pitch, ``VDD`` at y = 1.58 + 5.4n um and
+``VSS`` at y = 4.28 + 5.4n um. These are the final build's DEF (``PINS`` and ``SPECIALNETS``), from the mesh settings
+of ``flow/top/settings.tcl`` (``mesh_width``, ``mesh_pitch``, ``mesh_offset``). The block's own grid reaches down from
+there (*Floorplan*, section Power grid).
+
+The block expects flip-chip bumps on the chip's pad layer directly above it, in the pattern that its drop analysis
+assumed. The sites come from ``bump_pitch``, ``bump_origin`` and ``bump_pad`` in ``flow/top/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - bump sites
+     - 48 on a 50 um grid, at x = 19.4 + 50i (i = 0 to 11) and y = 24.0 + 50j (j = 0 to 3). A thirteenth column would
+       lie off the block, so the pads end at x 577.4
+   * - nets
+     - ``VDD`` where i + j is even, ``VSS`` where it is odd, 24 of each
+   * - pad
+     - 16 um, landing on the M9 straps of its own net that lie wholly under it, three straps at 28 sites and two at 20
+   * - feed points in sign-off
+     - three points 6 um apart on each of those straps, 186 for each net (``[power]`` sources of
+       ``signoff/jloc_top.toml``)
+
+The feed points are written from the floorplan by ``make top-bump-sources`` (``build/jloc_top/bump_sources.toml``), and
+``make check-bump-sources`` compares them with the sign-off configuration. In the final build it passed with 186
+``VDD`` and 186 ``VSS`` points as generated, and the top's drop analysis there fed each net at those 186 points.
+
+A chip whose bump grid does not fall on these sites, or puts the nets the other way round, moves the feed points and
+voids the drop figures below. The specification allows a static drop of 3% per rail at 1.25 times full-load power. Of
+that, the block's limits give 1.6% to the top and 0.8% to each walker, counted from the bumps down. The drop between
+the chip's supply and the bumps is the chip's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - full-load power, workload window, TT
+     - 100.88 mW (estimate)
+     - top sign-off run of the final build (``power_mw``)
+   * - static drop at 1.25 times full load, top, ``VDD`` / ``VSS``
+     - 0.58% / 0.58% (limit 1.6%, estimate)
+     - ``make measure-ir``, final build
+   * - static drop at 1.25 times full load, walker, ``VDD`` / ``VSS``
+     - 0.23% / 0.22% (limit 0.8%, estimate)
+     - ``make measure-ir``, final build
+   * - static drop at 1.25 times full load, both levels, ``VDD`` / ``VSS``
+     - 0.82% / 0.80% (limit 3%, estimate)
+     - ``make measure-ir``, final build
+   * - standard-cell power, full load / idle / one walker busy, TT
+     - 21.687 / 1.985 / 9.934 mW
+     - ``make measure-power``, final build
+
+
+Layers and keep-outs
+--------------------
+
+The block uses every metal layer over its whole outline. Signals run on M1 to M7 in the top (M1 to M6 inside the
+walkers), and M8 and M9 carry its power mesh only. The chip must place nothing inside the 616.6 by 196.3 um outline and
+route nothing over it on M1 to M9. The abstract obstructs the outline on every layer that the block uses
+(``flow/top/views.tcl`` writes it with occupied layers bloated). Only the bumps of the pattern above, on the pad layer,
+may lie over the block. Chip signals reach the block only at its pins, on M5 from the south and on M4 from the west.
+
+Inside, each walker and each of the top's three macros has a 2 um placement keep-out (``walker_halo`` and
+``macro_halo``), which the chip does not see. The walkers' keep-outs reach the north edge, since the walkers end 1.132
+um below it.
+
+
+Test access
+-----------
+
+The block has three modes, and the chip selects them at the west pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - mode
+     - pins
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, ``mbist_en`` = 0
+     - 800 MHz and 100 MHz
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both at 100 MHz (10 ns)
+   * - ``bist``
+     - ``mbist_en`` = 1 from before the reset release, ``scan_en`` = 0, ``test_mode`` = 0
+     - 800 MHz and 100 MHz
+
+Scan
+~~~~
+
+The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` pin, and no chain mixes clocks. The lengths
+below are those of the final build's stitching reports (``build/jloc_top/scan_chains.txt`` and
+``build/jloc_walker/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains (``scan_in`` / ``scan_out`` index)
+     - owner
+     - clock
+     - flops per chain
+   * - 0, 1, 3, 5, 7, 9, 11, 13
+     - top
+     - ``core_clk``
+     - 441
+   * - 2, 4, 6, 8, 10, 12, 14
+     - top
+     - ``core_clk``
+     - 442
+   * - 15
+     - top
+     - ``ring_clk``
+     - 280
+   * - 16 + 16k to 30 + 16k
+     - walker k
+     - ``core_clk``
+     - 338
+   * - 31 + 16k
+     - walker k
+     - ``ring_clk``
+     - 178
+
+The longest chain has 442 flops, so one load takes 442 shift cycles, 4.42 us at 100 MHz. The chains are stitched by
+location after placement, so their order and polarity change with every layout. In the final build 72 of the 80 chains
+invert between ``scan_in`` and ``scan_out``, all but top chains 0, 1, 3, 5, 7, 9, 11 and 13. ``make scan-shift`` shifts
+a random stream through every chain of the final netlists and traces each against the stitching report, and in the
+final build it passed (100 cases, 0 failed).
+
+In ``shift`` every clock gate is open. The walkers' root gates, the register files' gates and every gate that
+synthesis adds take ``test_mode`` on their test enable, and the top's region gates, its request, sample-catch and
+sample-slot gates and each walker's input gate take ``scan_en``. ``test_mode`` also holds every SRAM enable low. In a
+capture cycle (``scan_en`` = 0, ``test_mode`` = 1) the gates on ``scan_en`` follow their enables, which come from
+registers on the chains, so the registers behind such a gate capture only when its scanned enable is set. Test patterns
+must model these gates. No mode of sign-off times a capture cycle, and the project has run no capture and written no
+test patterns.
+
+Memory BIST
+~~~~~~~~~~~
+
+With ``mbist_en`` raised before the resets are released and held high, every macro wrapper runs March C- at speed on its
+macro, all 19 in parallel. ``mbist_done`` rises when every macro of both levels has been tested, and ``mbist_fail`` is
+high if any failed. Both are registered and hold until the next reset. The same results read as ``STATUS`` bits 3 and 4
+over the ring, for the whole block at node 0 and for each walker at its own node. In ``bist`` the function ports are not
+used, so the fabric and link partners keep their valid inputs low.
+
+On the top's netlist of the final build, ``mbist_done`` rose 1,291 core cycles after the reset release, about 1.6 us at
+800 MHz, and on the walker's 1,287 cycles (``make netlist-mbist``, which also checks that an injected macro fault raises
+``mbist_fail``).
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below in ``build/handoff/jloc_top/`` from whatever the build holds, without rerunning
+any stage of the flow. It writes the same views for the walker in ``build/handoff/jloc_walker/``, but the walkers are
+already inside the top's, so the chip needs only the top's. Every view is read back once by a tool that would consume
+it, and the target fails on any failed read. The read-back reports are in ``build/handoff/check/``. None of the views is
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 32 26
+
+   * - view
+     - file
+     - contents
+     - use in the chip
+   * - GDS
+     - ``jloc_top.gds``
+     - the sign-off GDS, the routed layout with the kit's cells and the walkers' layouts merged in, and an empty cell
+       for each kit macro
+     - the chip's GDS merge, DRC and LVS
+   * - LEF
+     - ``jloc_top.lef``
+     - the abstract with size, signal pins on their layers, the M9 supply pins and obstructions by layer
+     - floorplan, pin access and routing around the block
+   * - Liberty
+     - ``jloc_top_slow.lib``, ``jloc_top_typical.lib``, ``jloc_top_fast.lib``
+     - one timing view each for SS, TT and FF, each written in a session of its own
+     - chip timing with the block as one cell
+   * - routed netlist
+     - ``jloc_top.v``
+     - the final netlist of the flow, with scan stitched
+     - chip timing with parasitics, gate-level simulation, test patterns
+   * - power-aware netlist
+     - ``jloc_top_pg.v``
+     - the same netlist with the ``VDD`` and ``VSS`` connections of every cell and macro, without fill, decap and tap
+       cells, as LVS reads it
+     - chip LVS and power-aware simulation
+   * - SPEF
+     - ``jloc_top_slow.spef``, ``jloc_top_typical.spef``, ``jloc_top_fast.spef``
+     - the extracted parasitics of the routed layout, one file for each extraction corner of sign-off
+     - chip timing through the block with the routed netlist
+   * - SDC
+     - ``jloc_top_func.sdc``, ``jloc_top_shift.sdc``, ``jloc_top_bist.sdc``
+     - each mode's constraints as sign-off reads them, with the port budgets' reference registers resolved
+     - the block's constraints in chip timing, and the record of the boundary budgets
+
+The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and the corners differ only
+through the cell libraries. The final build ran ``make signoff`` and not ``make handoff``, so no view of the final
+layout has been built or read back yet.
+
+
+What is not signed off or only estimated
+----------------------------------------
+
+In the final build the walker gave SIGNOFF PASS. The top gave SIGNOFF FAIL on its clocks check alone, so the block is
+not signed off on the final layout. Top sign-off 7, on the older outline, had passed. The open items are the following.
+
+- Clock-pin slew at TT is 71.673 ps against a limit of 60 ps in all three modes, at 15 of the top's 6,908 clock pins,
+  the worst at ``u_queue.u_bist.op_write`` (clocks check of the top's sign-off run, final build).
+- Standard-cell power with one walker busy is 9.934 mW, 45.8% of full load's 21.687 mW, against 45%
+  (``make measure-power``, final build). The idle window meets its target at 9.2%.
+- The macros have typical timing and power views only. Their paths carry a 10% derate, and every figure that rests on
+  them is an estimate, including the macros' share of the full-load power and the drop analysis that uses it.
+- The kit has no layout for the macros, so the GDS holds empty cells in their place. DRC and LVS inside the macros are
+  not checked, and real macro layouts must be merged in before tape-out.
+- The kit has no antenna rules, so antennas are not judged.
+- Flat timing across both levels (``make flat-timing``, top sign-off 7: +78.3 ps setup and +25.2 ps hold at SS,
+  +362.8 ps setup and +3.3 ps hold at FF) times the pin paths against the mean arrival of the walkers' and the top's
+  registers together, not the top's alone as sign-off does. These figures predate the final layout.

@@ -22,14 +22,18 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
      - full load on case main, a window of 12,000 cycles without a miss
      - DR-3, DR-28
    * - ``+test=idle``
-     - MBIST from reset, ring registers, counter reads during a core reset, snapshot of idle walkers, idle window
-     - DR-4, DR-22 in part
+     - MBIST from reset, ring registers, counter reads and ``SNAPSHOT`` writes during a core reset, snapshot of idle
+       walkers, idle window, then an interval, dead-entry and old-epoch responses, credits of every kind and a ring
+       snapshot in the first cycle after an idle stretch of over 5,000 cycles
+     - DR-4, DR-22, DR-31, the wake-up rule
    * - ``+test=one_walker``
-     - one walker stepping at full rate while the others are idle
+     - one walker stepping at 999 steps per 1,000 cycles on walks of 30 and 31 steps, the other three taking the
+       marked rows that the dispatcher deals them (133 rows per 1,000 cycles in all)
      - power workload
    * - ``+test=misses``
-     - same-bucket miss swept across its fill, rows 0x1150 and 0x2150 in one walker, fills back to back
-     - DR-1, DR-2, DR-8
+     - same-bucket miss swept across its fill, rows 0x1150 and 0x2150 in one walker, fills back to back, all 24 miss
+       entries live on other lines while eight more lines retry
+     - DR-1, DR-2, DR-8, DR-19
    * - ``+test=short``
      - every row marked, at least 970 positions per 1,000 cycles
      - position rate
@@ -37,8 +41,9 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
      - error walks in all four walkers with sample responses streaming, stale responses dropped
      - DR-6
    * - ``+test=core_reset``
-     - staggered releases, mid-traffic core reset, two resets 100 cycles apart, reset after idle
-     - DR-4, DR-5, DR-14, DR-16
+     - staggered releases, mid-traffic core reset, two resets 100 cycles apart, reset after idle, a power-up with the
+       ring reset released 200 ring cycles first, then a core reset alone
+     - DR-4, DR-5, DR-14, DR-16, DR-21
    * - ``+test=ring_reset``
      - ring reset alone in mid-traffic, a read in the first ring cycle after it
      - DR-13, DR-20, DR-23
@@ -52,8 +57,8 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
      - a faulty top macro
      - MBIST result
 
-The workload run gives 3,822 steps per 1,000 cycles with the final step of each walk counted and 3,590 without it. The
-sign-off goal is 3,800, which is met only under the first count (DR-28).
+The workload run gives 3,822 steps per 1,000 cycles, counting every index bucket read as the sign-off goal of 3,800 does,
+and 3,590 LF steps alone (DR-28).
 
 Protocol models
 ---------------
@@ -79,11 +84,9 @@ caught (100 cases).
 Open points
 -----------
 
-- The throughput goal holds only with the final step of each walk counted (DR-28).
-- No run is known to reach a miss that finds no live entry for its line and no free entry (DR-19).
-- No run writes ``SNAPSHOT`` during a core reset (DR-22).
-- No run powers up with the ring reset released well before the core reset, where the epoch starts at 1 (DR-21).
-- The middle-cut figures come from a global route with a stand-in walker abstract and are to be repeated on the routed
-  walker (DR-9, DR-18).
 - The testbench holds the scan pins at 0 and sees the input-buffer credit, the tag sweep and the use of every cache macro
-  only through their effect on positions and rates.
+  only through their effect on positions and rates. Whether a region gate opens in exactly the cycle the specification
+  gives is seen only through the latency and counts at the ports.
+- A response that arrives after its channel's response window has closed while an entry of that walker waits for a
+  request credit (DR-32) is not run, since it breaks the fabric's response rule.
+- No scan capture pattern is run, so the capture behaviour of the gates on ``scan_en`` (DR-33) is not exercised.

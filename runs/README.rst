@@ -21,6 +21,10 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 `walker sign-off 6`_  GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
 `top sign-off 6`_     GDS    +58.8 ps   0         +9.7 ps   0         0           7,148 um2  FAIL
 `top sign-off 7`_     GDS    +89.1 ps   0         +10.8 ps  0         0           6,524 um2  PASS
+`outline trials`_     GR     +68.0 ps   0         \-        0         \-          \-         \-
+`power gating`_       GDS    \-         \-        \-        \-        \-          \-         \-
+`walker sign-off 7`_  GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
+`top sign-off 8`_     GDS    +20.8 ps   0         +7.1 ps   0         0           7,143 um2  FAIL
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -34,6 +38,10 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _walker sign-off 6: 2026-12-23-walker-signoff-6.rst
 .. _top sign-off 6: 2026-12-23-top-signoff-6.rst
 .. _top sign-off 7: 2026-12-23-top-signoff-7.rst
+.. _outline trials: 2026-12-23-outline-trials.rst
+.. _power gating: 2026-12-23-power-gating.rst
+.. _walker sign-off 7: 2026-12-23-walker-signoff-7.rst
+.. _top sign-off 8: 2026-12-23-top-signoff-8.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -46,3 +54,7 @@ the route record (``make top-picture``, from ``flow/top/picture.tcl``).
 overflow counts gcell edges over the real capacity; 17 stand over the adjusted capacity, all with
 free tracks. ``signoff.csv`` holds the figures of the last whole runs made with ``--record``
 (for the top, sign-off 7), which the record check compares with every later run.
+``2026-12-23-walker-layout.png`` shows the walker of sign-off 7 with its cells coloured by unit (``make walker-picture``,
+from ``flow/walker/picture.py``), and ``2026-12-23-top-layout-8.png`` the top of sign-off 8. The outline trials row gives the
+chosen outline's global-route (GR) slack; overflow there counts gcell edges over the real capacity. In the top's sign-off 8
+row one gcell edge near the south pins stood at 103% of its free tracks at global route, and detailed routing ended clean.

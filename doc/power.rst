@@ -1,0 +1,286 @@
+Power
+=====
+
+Jabbah-LOC draws its power in four walker partitions and the top. Each walker holds four macros (the 128x64 context
+register file, two 64x256 data SRAMs and the 64x28 tag SRAM) and 27,545 leaf cells in its final netlist. The top holds
+three macros (the 64x64 interval queue and the two 128x64 halves of the reorder buffer) and its own cells. The
+specification sets three power targets on the standard cells (idle and one busy walker against full load), asks that
+idle macros see no enable, and limits the static IR drop at 1.25 times full-load power. This page explains how we
+measure each of them and gives the figures of the current build.
+
+The power table below comes from the layout of commit 7ff7528. The SRAM, IR and clock tables still give the layout of
+top sign-off 7 (the sign-off 7 build), before the region gates and the new outline, and are replaced by the final
+layout's figures once its measurements have run. Each table is written one row to a line,
+in the order in which the measurement prints its rows, so that a new log can be copied in directly.
+
+Windows of the testbench
+------------------------
+
+Every power figure is an average over a window of one testbench run. The run prints the window's start and end as
+``FIGURE`` lines and fails when the engine does not do what the window stands for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - window
+     - run
+     - core cycles
+     - what the engine does
+   * - full load
+     - ``+test=workload``
+     - 12,000
+     - Every bucket is first loaded into every walker's cache and case main is run once. The case is then queued again,
+       and the window starts 4,000 cycles into this second pass. The run fails on any cache miss inside the window, so
+       all four walkers hit and step (958, 965, 940 and 958 steps per 1,000 cycles, ``FIGURE
+       walkerN_steps_per_kcycle``).
+   * - idle
+     - ``+test=idle``
+     - 4,000
+     - After MBIST, ring accesses and a job of 16 intervals, the engine stays enabled with both clocks running. The
+       window starts 500 cycles after the job has drained, and the run fails on any link activity inside it.
+   * - one walker
+     - ``+test=one_walker``
+     - 4,000
+     - One row every 30 cycles whose walk takes 30 or 31 steps goes to one walker, and three rows that are already marked
+       (no step) go to the other three, as the dispatcher deals every walker one row in four. The window starts 1,500
+       cycles after the first of these rows. The run fails unless the busy walker steps at 990 or more per 1,000 cycles
+       and ten times as fast as each other walker. It reports walker 0 at 999, the others at 33 at most, and 133 rows per
+       1,000 cycles.
+
+How a figure is made
+--------------------
+
+``make measure-power`` first simulates each window on the final netlists of both levels (sign-off's
+``layout/final.v``). A short RTL run finds the window in nanoseconds. The netlist run then dumps the nets of the top and
+of each walker over exactly that window into ``build/measure/power/WINDOW.vcd``. Because the timer annotates activity
+on pins, ``scripts/vcd_pins.py`` names each net again at its driving pin (``WINDOW.pins.vcd``). The dumps are
+rebuilt whenever a netlist changes. The full-load simulation takes most of the time.
+
+OpenSTA then reads the kit's typical libraries (TT, 0.7 V), both netlists, the top's constraints in ``func`` mode and
+sign-off's typical parasitics of each level (``parasitics/TT.spef``, read once for the top and once for each walker
+under its instance path). It annotates 536,081 pins from each dump. The remaining 11,846 pins have no dumped net and are
+left to the timer's own activity propagation. Every leaf cell is put into the group that the timer's own power report
+uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - column
+     - cells and power
+   * - clock
+     - internal and switching power of cells whose every output lies in a clock network (clock buffers, clock gates)
+   * - registers
+     - internal and switching power of the remaining sequential cells, their clock pins included
+   * - combinational
+     - internal and switching power of every other standard cell
+   * - leakage
+     - leakage of all standard cells of the level
+   * - standard cells
+     - the sum of the four columns before
+   * - macros
+     - all power of the SRAMs and register files, leakage included
+   * - total
+     - standard cells and macros
+
+The script adds the groups up over both levels and fails when they differ from the timer's own report. The SRAM and
+register file views of the kit are typical-only, so every macro figure on this page is an estimate.
+
+Power by level
+--------------
+
+``make measure-power`` on the layout of commit 7ff7528 (the layout of top sign-off 8) with its typical parasitics and the
+bench of commit 6f27ec2, typical corner, in mW. ``all`` is the sum of the four walkers and the top.
+
+.. csv-table::
+   :header: window, level, clock, registers, combinational, leakage, standard cells, macros, total
+   :widths: 12 10 10 10 12 10 10 10 10
+
+   full load, walker 0, 2.520, 1.593, 0.597, 0.0049, 4.715, 11.253, 15.968
+   full load, walker 1, 2.521, 1.594, 0.598, 0.0048, 4.718, 11.232, 15.950
+   full load, walker 2, 2.490, 1.572, 0.590, 0.0049, 4.657, 11.132, 15.789
+   full load, walker 3, 2.512, 1.589, 0.596, 0.0048, 4.703, 11.203, 15.906
+   full load, top, 1.839, 0.762, 0.283, 0.0108, 2.895, 2.242, 5.137
+   full load, all, 11.883, 7.111, 2.664, 0.0302, 21.687, 47.063, 68.750
+   idle, walker 0, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
+   idle, walker 1, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
+   idle, walker 2, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
+   idle, walker 3, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
+   idle, top, 0.837, 0.161, 0.000, 0.0111, 1.008, 0.387, 1.395
+   idle, all, 1.448, 0.505, 0.000, 0.0316, 1.985, 2.449, 4.434
+   one walker, walker 0, 2.539, 1.652, 0.640, 0.0049, 4.836, 11.275, 16.111
+   one walker, walker 1, 0.593, 0.300, 0.027, 0.0050, 0.925, 3.031, 3.956
+   one walker, walker 2, 0.592, 0.299, 0.028, 0.0050, 0.924, 3.025, 3.950
+   one walker, walker 3, 0.593, 0.300, 0.028, 0.0050, 0.926, 3.031, 3.957
+   one walker, top, 1.540, 0.537, 0.235, 0.0108, 2.322, 2.304, 4.626
+   one walker, all, 5.858, 3.088, 0.957, 0.0307, 9.934, 22.666, 32.600
+
+The targets compare standard-cell power only. Idle passes and one walker busy misses by 0.8 points.
+
+.. csv-table::
+   :header: ratio, limit, measured, verdict
+   :widths: 40 15 25 20
+
+   idle / full load, 15%, 9.2% (1.985 of 21.687 mW), PASS
+   one walker / full load, 45%, 45.8% (9.934 of 21.687 mW), FAIL
+
+The table shows where the power goes. Idle, each walker draws 0.24 mW in its free-running tree and registers, and the top
+0.84 mW in its clock network, most of it the wires of the free trunk that reaches the walkers' clock pins and the pin
+registers along the south edge. With one walker busy, the busy walker draws 4.84 mW, a little more than a walker at full
+load, each of the others 0.93 mW for the marked rows that the dispatcher deals it, and the top 2.32 mW. Before the region
+clock gates the same windows gave 28.7% and 56.2% on the layout of top sign-off 7; the runs record *Power: region gates
+and windows* follows the changes.
+
+SRAM enables
+------------
+
+``make measure-sram-idle`` reads the dumps of the netlist runs (``WINDOW.vcd``) and samples every macro's enables just
+before each rising edge of the core clock. The pins are found by their nets in both netlists. A 64x256 or 64x28 SRAM is
+enabled when ``ce_in`` is high, a register file when ``ren_in`` or ``wen_in`` is high. A read is ``ce_in`` with
+``we_in`` low, or ``ren_in``.
+
+In the idle window all 19 macros are judged on all 4,000 edges. In the one-walker window the busy walker's and the top's
+macros are only reported, and each of the three idle walkers is judged on the edges on which it has nothing outstanding.
+A walk is outstanding from ``walk_valid`` to ``smp_valid``, a fill from ``mem_req_valid`` to ``mem_rsp_valid``, and 4
+cycles after a walker's last port event and 160 cycles after ``walk_enable`` changes count as busy too.
+
+.. csv-table::
+   :header: window, macros judged, edges judged, enables high, verdict
+   :widths: 30 20 20 15 15
+
+   idle, all 19, "4,000", 0, PASS
+   "one walker, walker 1 idle", 4, "2,416", 0, PASS
+   "one walker, walker 2 idle", 4, "2,415", 0, PASS
+   "one walker, walker 3 idle", 4, "2,414", 0, PASS
+
+The one-walker run also gives the busy walker's step rate from the dump. Every step, an LF step or the last one at a
+marked row, reads its bucket once, so we count the reads of the walker's first data SRAM. Walker 0 reads 1,000 times per
+1,000 cycles against the testbench counters' 999, and no other walker reads more than 38 times. The check fails when the
+two rates differ by more than 2% or another walker exceeds a tenth of the busy walker's rate. Walker 0's context
+register file is read 962 times per 1,000 cycles.
+
+The specification defines full load as every walker SRAM accessed in every cycle. The full-load window comes close. The
+share of edges on which each walker SRAM is enabled is:
+
+.. csv-table::
+   :header: walker, context, data 0, data 1, tag
+   :widths: 20 20 20 20 20
+
+   0, 97.7%, 95.9%, 95.9%, 95.9%
+   1, 98.0%, 96.6%, 96.6%, 96.6%
+   2, 96.3%, 94.0%, 94.0%, 94.0%
+   3, 97.6%, 95.9%, 95.9%, 95.9%
+
+The measurement fails when any walker SRAM is enabled on fewer than 90% of the edges, since the window would then no
+longer stand for full load. A full-load figure taken on fewer accesses than the definition's is slightly low, which
+makes both ratios above slightly pessimistic. At the top the interval queue is not enabled in this window, and each
+reorder buffer half is enabled on 21.5% of the edges.
+
+IR drop
+-------
+
+``make measure-ir`` runs OpenROAD's power grid analysis on sign-off's final layout of each level (``layout/final.def``)
+with the typical libraries, the typical parasitics and the full-load activity (walker 0's part of the dump for the
+walker, the top's own for the top). Every standard cell draws its own power from that activity. Each 64x256 or 128x64
+macro draws 2.0 mW and each smaller one 0.8 mW, as the specification asks. At the top each walker instance draws the
+walker's total from its own analysis. The walker is fed at its M6 supply pins, the top at bumps on a 50 um grid with VDD
+and VSS on alternate sites. The kit gives M8 and M9 no resistance, so they take 8.4 and 8.9 mOhm per square from the
+extraction rules.
+
+Each level is analysed twice in one session, once at full-load power and once with every instance's power (cells,
+macros and walkers) multiplied by 1.25. The limits apply at 1.25 times full load: 0.8% for the walker, 1.6% for the top
+and 3% for both levels added, per rail. The derivation of this split is in the specification's section on the power
+grid and IR split.
+
+Note that the analysis adds a power that is set for an instance to the power that it finds for that instance from the
+activity. We saw this on the walker with an earlier form of the script, which set every instance to its full-load power
+times the scale. Runs at 0.001, 1 and 2 times gave drops in the ratio 0.5 to 1 to 1.5 at most nodes, so every cell was
+counted twice at 1x. The script therefore sets each instance to its target power less the power that the analysis finds
+itself (a negative figure where a macro view's own power exceeds its analysis figure). The analysis log then shows a
+total power below the real one, and the script prints the real total as ``INFO  full load``. A static analysis is linear
+in its currents, so the map fails when the worst drop at 1.25x is not 1.25 times the worst drop at 1x within 2%.
+
+``make measure-ir``, sign-off 7 build, worst static drop with its share of the 0.7 V supply:
+
+.. csv-table::
+   :header: level, rail, power at 1x, drop at 1x, drop at 1.25x, limit at 1.25x, verdict
+   :widths: 16 10 16 16 16 14 12
+
+   walker, VDD, 11.60 mW, 1.91 mV (0.27%), 2.39 mV (0.34%), 0.8%, PASS
+   walker, VSS, 11.60 mW, 1.63 mV (0.23%), 2.04 mV (0.29%), 0.8%, PASS
+   top, VDD, 55.92 mW, 3.25 mV (0.46%), 4.06 mV (0.58%), 1.6%, PASS
+   top, VSS, 55.92 mW, 4.49 mV (0.64%), 5.62 mV (0.80%), 1.6%, PASS
+   both, VDD, , 5.16 mV (0.74%), 6.45 mV (0.92%), 3%, PASS
+   both, VSS, , 6.12 mV (0.87%), 7.66 mV (1.09%), 3%, PASS
+
+The top's power at 1x is its own cells (4.71 mW), its three macros (4.8 mW) and the four walkers at 11.60 mW each. The
+worst points lie on standard-cell rails. In the walker this is the clock buffer beside the context register file
+(``clkbuf_u_context_u_macro`` at 51.4, 52.1 um), at the top the band near its west end (a clock gate at 39.2, 25.7 um for
+VDD, a core clock buffer at 44.9, 40.5 um for VSS). Both levels pass on each rail, and both added stay well within 3%.
+
+Each map shows one rail of one level at 1.25x, binned on a grid of 160 columns, from blue (no drop) through green and
+yellow to red at the level's limit, with white above it. The maps stand in ``build/measure/ir/LEVEL-RAIL.png``, and
+``make ir-pictures`` copies them to ``runs/ir-LEVEL-RAIL.png`` for the records. These copies are generated files and are
+made again from the final layout.
+
+Clock trees
+-----------
+
+``make measure-clock`` reports the clock trees of each level on its own, from the final netlist and sign-off's
+parasitics at the slow (SS) and typical (TT) corners, with propagated clocks in ``func`` mode and the OCV derates taken
+off. The sinks are the clock pins of every register and macro, and at the top also the clock pins of the four walkers,
+which the top sees through the walker's timing views of its own build. The insertion delay runs from the clock port, so
+its first wire stage includes the delay of the driving cell that the constraints put on the port. Each sink is also
+grouped by the nearest clock gate ahead of it, and the log lists every group (``GROUP`` lines) and the stages to the
+latest sink (``STAGE`` lines).
+
+Sign-off 7 build, register and macro sinks, in ps:
+
+.. csv-table::
+   :header: level, corner, clock, sinks, min, mean, max, skew, widest gate group skew
+   :widths: 12 8 10 10 10 10 10 10 20
+
+   walker, SS, core_clk, "5,074", 295.9, 315.6, 348.0, 52.1, 36.1 (root gate)
+   walker, SS, ring_clk, 178, 190.2, 206.5, 212.3, 22.1, 0.4
+   walker, TT, core_clk, "5,074", 207.1, 218.9, 242.8, 35.7, 26.4 (root gate)
+   walker, TT, ring_clk, 178, 138.0, 147.2, 151.2, 13.2, 0.4
+   top, SS, core_clk, "6,610", 679.0, 688.4, 726.3, 47.3, 32.9
+   top, SS, ring_clk, 282, 532.0, 546.1, 553.8, 21.8, 4.4
+   top, TT, core_clk, "6,610", 484.9, 494.0, 523.0, 38.1, 25.1
+   top, TT, ring_clk, 282, 382.5, 392.7, 399.2, 16.7, 4.0
+
+In both levels the latest core clock sink is a register file's clock pin (the top's ``u_rob0.u_macro/rclk``, 726.3 ps at
+SS: 575.2 ps in 15 buffers, 31.5 ps in one gate and 119.6 ps of wire). At the top the walkers' clock pins are reached
+early (core clock 353.1 to 365.0 ps at SS), so that a walker's own insertion delay of about 316 ps lands its registers
+near the top's own.
+
+Running the measurements
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it runs and writes
+   * - ``make measure-power``
+     - the three dumps when a netlist changed, then the power table and the two ratios, ``build/measure/power.log``
+       (18 minutes on the sign-off 7 build with the dumps in place)
+   * - ``make measure-sram-idle``
+     - enables in the idle and one-walker windows, the step rate and the full-load shares,
+       ``build/measure/sram_idle.log``, ``sram_one_walker.log`` and ``sram_full_load.log`` (about 1 minute)
+   * - ``make measure-ir``
+     - both levels at 1x and 1.25x, the maps, ``build/measure/ir/LEVEL.log``, ``LEVEL.txt`` and ``sum.txt`` (16 minutes
+       with 4 threads, most of it at the top)
+   * - ``make ir-pictures``
+     - copies the four maps into ``runs/``
+   * - ``make measure-clock``
+     - ``build/measure/clock/LEVEL_CORNER.log`` (about 3 minutes for all four)
+   * - ``make measure-negative``
+     - each measurement on a bad input, every one of which must fail
+
+After a new layout the dumps are made again by ``make measure-power``, and the tables on this page are replaced from the
+logs: the power rows and ratios from ``power.log``, the enables and shares from the three ``sram_*.log`` files, the drops
+from ``ir/*.txt`` and ``ir/sum.txt``, and the clock trees from ``clock/*.log``, each with the name of the build it came
+from.
