@@ -792,8 +792,33 @@ Clock plan
 
 The tree of each level is a short free-running trunk from the clock pin to the region gates and to the few free-running
 registers, and a subtree below each gate. We place no gate by hand. The placer puts each gate near its enable register
-and its subtree, and the tree builder balances the subtrees to the trunk. The top's insertion delay is then the trunk
-along the band, the gate and the deepest subtree, and the walker's the same inside the walker.
+and its subtree, and the tree builder balances the subtrees to the trunk.
+
+Measured on the final layouts (``make measure-clock``, SS, OCV derates off, walker sign-off 7 and the top of commit
+f0d9b02), the insertion delays are made up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - level
+     - core clock at SS
+     - made of
+   * - walker
+     - 317 to 358 ps, skew 41 ps
+     - the root gate beside the clock pin (31 ps) and about eight buffer stages (289 ps) with 38 ps of wire to the
+       context register file, the latest sink; the registers lie 317 to 346 ps from the pin
+   * - top
+     - 740 to 810 ps, skew 70 ps
+     - the trunk along the band to the walkers' clock pins, reached at 401 to 428 ps, then the walker's own 317 to 358 ps,
+       to which every top register is balanced so that the registers on both sides of the band meet; the latest sink
+       (the interval queue's read clock) has 649 ps in buffers, 35 ps in its gate and 126 ps of wire
+
+Every picosecond of this is derated on both sides of each path, but only the difference between launch and capture
+counts against the period. The gating change did not shorten the top's delay: the top's registers are balanced to the
+far walker's pin plus the walker's own tree, and at sign-off 7, before the region gates and with walkers 10 um narrower,
+the same sinks lay at 679 to 726 ps. The region gates took the top's registers behind no gate from 1,259 to 149, so the trunk's
+length now buys the walkers' pins and delay buffers for those few free-running registers and the gates. Shortening it would mean a shorter walker tree, since the top follows it, which we have not tried.
 
 Targets
 ~~~~~~~
