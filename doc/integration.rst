@@ -8,13 +8,14 @@ Ports, formats and the rules at each port are specified in *Interface*. This not
 what it gets.
 
 Coordinates and layout figures here come from the final layout, which ``make signoff`` built from a clean checkout of
-commit 7ff7528 (the final build). The figures that still come from an earlier run name it. The chip's floorplan should
-read the pins from the files named below rather than from these tables.
+commit 7ff7528 (the final build, with walker sign-off 7 and top sign-off 8). The figures that still come from an earlier
+run name it. The chip's floorplan should read the pins from the files named below rather than from these tables.
 
-The outline is among the locked limits: 121,039 um² for the top against at most 122,000, and 15,110 um² for the walker
-(137.16 by 110.16 um) against 14,800 to 15,400 (``die_area_um2`` of the final build's sign-off runs). The four walkers
-stand in a row along the north edge, at x = 15.984, 165.120, 314.256 and 463.392 um and y = 85.008 um, with channels of
-11.976 um between them (``COMPONENTS`` of ``build/jloc_top/jloc_top.def``).
+The outline is among the locked limits. The top's 616.6 by 196.3 um (121,039 um²) must stay within 122,000 um², and
+the walker's 137.16 by 110.16 um (15,110 um²) within 14,800 to 15,400 um². Both passed the goals check of walker
+sign-off 7 and top sign-off 8. The four walkers stand in a row along the north edge, at x = 15.984, 165.120, 314.256 and
+463.392 um and y = 85.008 um, with channels of 11.976 um between them (``COMPONENTS`` of
+``build/jloc_top/jloc_top.def``).
 
 
 Pins
@@ -135,7 +136,7 @@ reset synchronizers resets synchronously.
 The port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. The chip's
 tree must therefore treat each clock pin of the block as a sink with the insertion delay below, so that the partners'
 registers and the block's port registers see one edge. These figures are from top sign-off 7 and will be replaced by
-those of the final build's sign-off run.
+those of top sign-off 8.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +201,9 @@ The ``mbist_en`` and scan budgets assume that the tester's registers sit beside 
 ``test_mode`` are held constant in each mode by case analysis, so the tester must change them only while both clocks are
 stopped.
 
-The top's sign-off run of the final build gave a worst setup slack of +20.8 ps and a worst hold slack of +7.1 ps (its
-figures ``setup_slack_ns`` and ``hold_slack_ns``). Top sign-off 7 had given +89.1 ps of setup at SS and +10.8 ps of
-hold at FF, worst over the three modes.
+Top sign-off 8 gave a worst setup slack of +20.8 ps and a worst hold slack of +7.1 ps (its figures ``setup_slack_ns``
+and ``hold_slack_ns``). Top sign-off 7 had given +89.1 ps of setup at SS and +10.8 ps of hold at FF, worst over the
+three modes.
 
 
 Resets and start-up
@@ -411,7 +412,7 @@ the chip's supply and the bumps is the chip's own.
      - run
    * - full-load power, workload window, TT
      - 100.88 mW (estimate)
-     - top sign-off run of the final build (``power_mw``)
+     - top sign-off 8 (``power_mw``)
    * - static drop at 1.25 times full load, top, ``VDD`` / ``VSS``
      - 0.58% / 0.58% (limit 1.6%, estimate)
      - ``make measure-ir``, final build
@@ -582,11 +583,12 @@ layout has been built or read back yet.
 What is not signed off or only estimated
 ----------------------------------------
 
-In the final build the walker gave SIGNOFF PASS. The top gave SIGNOFF FAIL on its clocks check alone, so the block is
-not signed off on the final layout. Top sign-off 7, on the older outline, had passed. The open items are the following.
+Walker sign-off 7 gave SIGNOFF PASS, and top sign-off 8 gave SIGNOFF FAIL on its clocks check alone, so the block
+is not signed off on the final layout. Top sign-off 7, on the older outline, had passed. The open items are the
+following.
 
 - Clock-pin slew at TT is 71.673 ps against a limit of 60 ps in all three modes, at 15 of the top's 6,908 clock pins,
-  the worst at ``u_queue.u_bist.op_write`` (clocks check of the top's sign-off run, final build).
+  the worst at ``u_queue.u_bist.op_write`` (top sign-off 8, clocks check).
 - Standard-cell power with one walker busy is 9.934 mW, 45.8% of full load's 21.687 mW, against 45%
   (``make measure-power``, final build). The idle window meets its target at 9.2%.
 - The macros have typical timing and power views only. Their paths carry a 10% derate, and every figure that rests on
@@ -594,6 +596,6 @@ not signed off on the final layout. Top sign-off 7, on the older outline, had pa
 - The kit has no layout for the macros, so the GDS holds empty cells in their place. DRC and LVS inside the macros are
   not checked, and real macro layouts must be merged in before tape-out.
 - The kit has no antenna rules, so antennas are not judged.
-- Flat timing across both levels (``make flat-timing``, top sign-off 7: +78.3 ps setup and +25.2 ps hold at SS,
-  +362.8 ps setup and +3.3 ps hold at FF) times the pin paths against the mean arrival of the walkers' and the top's
-  registers together, not the top's alone as sign-off does. These figures predate the final layout.
+- Flat timing across both levels (``make flat-timing``, final build: +45.2 ps setup and +19.5 ps hold at SS,
+  +320.7 ps setup and +7.1 ps hold at FF) times the pin paths against the mean arrival of the walkers' and the top's
+  registers together, not the top's alone as sign-off does.
