@@ -164,9 +164,10 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The band keeps its height of about 84 um. The walker was widened rather than made taller when its outline joined
        the limits, which keeps the band, and of three outlines tried the wider walker left the middle cut with the most
        room (runs record *Outline trials*).
-     - Final layout (commit 7ff7528, ``make top-gds`` in the clean checkout of the release run): the global route that the
-       router follows counts 1,797 nets across the middle cut at 63% of its usable horizontal tracks (M2 46%, M4 62%, M6
-       60%). One gcell edge near the south pins just east of the register files (x 49 to 51 um) has 103% of its free tracks,
+     - Final layout (commit f0d9b02, top sign-off 9, built in the clean checkout of the release run): the global route
+       that the router follows counts 1,781 nets across the middle cut at 63% of its usable horizontal tracks (M2 46%, M4
+       62%, M6 60%). One gcell edge near the south pins just east of the register files (x 54 to 56 um) has 101% of its
+       free tracks,
        none at the middle, and detailed routing ends with no violation. Closed.
    * - DR-19
      - The plan did not say what a miss does when its line has no live entry and every entry is live.

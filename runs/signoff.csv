@@ -1,14 +1,15 @@
 name,figure,value
 jloc_top,bench_cycles,57410
 jloc_top,bench_idle_cycles,4000
-jloc_top,bench_idle_end_ns,25597.5
-jloc_top,bench_idle_start_ns,20597.5
+jloc_top,bench_idle_end_ns,29467.5
+jloc_top,bench_idle_start_ns,24467.5
 jloc_top,bench_lf_only_steps_per_kcycle,3590
 jloc_top,bench_lf_steps_per_kcycle,3822
 jloc_top,bench_one_walker_busy_steps_per_kcycle,999
 jloc_top,bench_one_walker_end_ns,10755
 jloc_top,bench_one_walker_index,0
-jloc_top,bench_one_walker_other_steps_per_kcycle,37
+jloc_top,bench_one_walker_other_steps_per_kcycle,33
+jloc_top,bench_one_walker_rows_per_kcycle,133
 jloc_top,bench_one_walker_start_ns,5755
 jloc_top,bench_positions_per_kcycle,226
 jloc_top,bench_short_positions_per_kcycle,1000
@@ -19,29 +20,30 @@ jloc_top,bench_walker3_steps_per_kcycle,958
 jloc_top,bench_window_cycles,12000
 jloc_top,bench_window_end_ns,57265
 jloc_top,bench_window_start_ns,42265
-jloc_top,cell_area_um2,6523.6
-jloc_top,core_area_um2,113877
-jloc_top,die_area_um2,115581
+jloc_top,cell_area_um2,6994.99
+jloc_top,core_area_um2,119276
+jloc_top,die_area_um2,121039
 jloc_top,excepted_endpoints,684
 jloc_top,exceptions,10
-jloc_top,hold_slack_ns,0.010807
+jloc_top,hold_slack_ns,0.009303
 jloc_top,max_delays_ns,1.25
 jloc_top,period_ns,1.25
-jloc_top,power_mw,102.976
-jloc_top,setup_slack_ns,0.089112
-jloc_top,synth_cells,17481
-jloc_top,timed_endpoints,53427
-jloc_top,wire_length_um,977782
+jloc_top,power_mw,100.836
+jloc_top,setup_slack_ns,0.053514
+jloc_top,synth_cells,17761
+jloc_top,timed_endpoints,53841
+jloc_top,wire_length_um,1.0318e+06
 jloc_walker,bench_cycles,57410
 jloc_walker,bench_idle_cycles,4000
-jloc_walker,bench_idle_end_ns,25557.5
-jloc_walker,bench_idle_start_ns,20557.5
+jloc_walker,bench_idle_end_ns,29467.5
+jloc_walker,bench_idle_start_ns,24467.5
 jloc_walker,bench_lf_only_steps_per_kcycle,3590
 jloc_walker,bench_lf_steps_per_kcycle,3822
 jloc_walker,bench_one_walker_busy_steps_per_kcycle,999
 jloc_walker,bench_one_walker_end_ns,10755
 jloc_walker,bench_one_walker_index,0
-jloc_walker,bench_one_walker_other_steps_per_kcycle,37
+jloc_walker,bench_one_walker_other_steps_per_kcycle,33
+jloc_walker,bench_one_walker_rows_per_kcycle,133
 jloc_walker,bench_one_walker_start_ns,5755
 jloc_walker,bench_positions_per_kcycle,226
 jloc_walker,bench_short_positions_per_kcycle,1000
@@ -52,16 +54,16 @@ jloc_walker,bench_walker3_steps_per_kcycle,958
 jloc_walker,bench_window_cycles,12000
 jloc_walker,bench_window_end_ns,57265
 jloc_walker,bench_window_start_ns,42265
-jloc_walker,cell_area_um2,4193.28
-jloc_walker,core_area_um2,13501.1
-jloc_walker,die_area_um2,14009
+jloc_walker,cell_area_um2,4166.29
+jloc_walker,core_area_um2,14580
+jloc_walker,die_area_um2,15109.5
 jloc_walker,excepted_endpoints,624
 jloc_walker,exceptions,8
-jloc_walker,hold_slack_ns,0.010351
+jloc_walker,hold_slack_ns,0.010651
 jloc_walker,max_delays_ns,1.25
 jloc_walker,period_ns,1.25
-jloc_walker,power_mw,22.8318
-jloc_walker,setup_slack_ns,0.078304
-jloc_walker,synth_cells,19702
-jloc_walker,timed_endpoints,36090
-jloc_walker,wire_length_um,194310
+jloc_walker,power_mw,22.7512
+jloc_walker,setup_slack_ns,0.081767
+jloc_walker,synth_cells,19824
+jloc_walker,timed_endpoints,36111
+jloc_walker,wire_length_um,202966
