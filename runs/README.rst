@@ -26,6 +26,7 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 `walker sign-off 7`_  GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
 `top sign-off 8`_     GDS    +20.8 ps   0         +7.1 ps   0         0           7,143 um2  FAIL
 `top sign-off 9`_     GDS    +53.5 ps   0         +9.3 ps   0         0           6,995 um2  PASS
+`release runs`_       GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -44,6 +45,7 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _walker sign-off 7: 2026-12-23-walker-signoff-7.rst
 .. _top sign-off 8: 2026-12-23-top-signoff-8.rst
 .. _top sign-off 9: 2026-12-23-top-signoff-9.rst
+.. _release runs: 2026-12-23-release.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -60,3 +62,4 @@ free tracks. ``signoff.csv`` holds the figures of the last whole runs made with 
 from ``flow/walker/picture.py``), ``2026-12-23-top-layout-8.png`` the top of sign-off 8 and ``2026-12-23-top-layout-9.png`` that of sign-off 9. The outline trials row gives the
 chosen outline's global-route (GR) slack; overflow there counts gcell edges over the real capacity. In the top's sign-off 8
 row one gcell edge near the south pins stood at 103% of its free tracks at global route, and detailed routing ended clean.
+The release runs row gives the walker's release run; its layout is that of walker sign-off 7.
