@@ -8,8 +8,8 @@ Ports, formats and the rules at each port are specified in *Interface*. This not
 what it gets.
 
 Coordinates and layout figures here come from the final layout, which ``make signoff`` built from a clean checkout of
-commit 7ff7528 (the final build, with walker sign-off 7 and top sign-off 8). The figures that still come from an earlier
-run name it. The chip's floorplan should read the pins from the files named below rather than from these tables.
+commit 7ff7528 (walker sign-off 7), with the top rebuilt from its clock tree on at commit f0d9b02 (top sign-off 9). The
+pins, outline and grid did not change between the two top runs. The figures that still come from an earlier run name it. The chip's floorplan should read the pins from the files named below rather than from these tables.
 
 The outline is among the locked limits. The top's 616.6 by 196.3 um (121,039 um²) must stay within 122,000 um², and
 the walker's 137.16 by 110.16 um (15,110 um²) within 14,800 to 15,400 um². Both passed the goals check of walker
@@ -135,8 +135,9 @@ reset synchronizers resets synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. The chip's
 tree must therefore treat each clock pin of the block as a sink with the insertion delay below, so that the partners'
-registers and the block's port registers see one edge. These figures are from top sign-off 7 and will be replaced by
-those of top sign-off 8.
+registers and the block's port registers see one edge. The table's figures are from top sign-off 7. On the final layout
+``make measure-clock`` gives the top's registers 740 to 810 ps at SS from ``core_clk`` (the specification, section Clock
+plan), and top sign-off 9 reports a clock latency of 749 ps and a skew of 47.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ The ``mbist_en`` and scan budgets assume that the tester's registers sit beside 
 ``test_mode`` are held constant in each mode by case analysis, so the tester must change them only while both clocks are
 stopped.
 
-Top sign-off 8 gave a worst setup slack of +20.8 ps and a worst hold slack of +7.1 ps (its figures ``setup_slack_ns``
+Top sign-off 9 gave a worst setup slack of +53.5 ps and a worst hold slack of +9.3 ps (its figures ``setup_slack_ns``
 and ``hold_slack_ns``). Top sign-off 7 had given +89.1 ps of setup at SS and +10.8 ps of hold at FF, worst over the
 three modes.
 
@@ -411,8 +412,8 @@ the chip's supply and the bumps is the chip's own.
      - value
      - run
    * - full-load power, workload window, TT
-     - 100.88 mW (estimate)
-     - top sign-off 8 (``power_mw``)
+     - 100.84 mW (estimate)
+     - top sign-off 9 (``power_mw``)
    * - static drop at 1.25 times full load, top, ``VDD`` / ``VSS``
      - 0.58% / 0.58% (limit 1.6%, estimate)
      - ``make measure-ir``, final build
@@ -583,14 +584,12 @@ layout has been built or read back yet.
 What is not signed off or only estimated
 ----------------------------------------
 
-Walker sign-off 7 gave SIGNOFF PASS, and top sign-off 8 gave SIGNOFF FAIL on its clocks check alone, so the block
-is not signed off on the final layout. Top sign-off 7, on the older outline, had passed. The open items are the
-following.
+Walker sign-off 7 and top sign-off 9 gave SIGNOFF PASS on the final layouts (top sign-off 8 had failed on clock slew
+behind the interval queue's gate, fixed in the top's clock script). The block is still not signed off as a whole,
+because one of the project's own targets is missed. The open items are the following.
 
-- Clock-pin slew at TT is 71.673 ps against a limit of 60 ps in all three modes, at 15 of the top's 6,908 clock pins,
-  the worst at ``u_queue.u_bist.op_write`` (top sign-off 8, clocks check).
-- Standard-cell power with one walker busy is 9.934 mW, 45.8% of full load's 21.687 mW, against 45%
-  (``make measure-power``, final build). The idle window meets its target at 9.2%.
+- Standard-cell power with one walker busy is 9.895 mW, 45.7% of full load's 21.638 mW, against 45%
+  (``make measure-power``, final layouts). The idle window meets its target at 9.1%.
 - The macros have typical timing and power views only. Their paths carry a 10% derate, and every figure that rests on
   them is an estimate, including the macros' share of the full-load power and the drop analysis that uses it.
 - The kit has no layout for the macros, so the GDS holds empty cells in their place. DRC and LVS inside the macros are

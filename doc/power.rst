@@ -8,7 +8,7 @@ specification sets three power targets on the standard cells (idle and one busy 
 idle macros see no enable, and limits the static IR drop at 1.25 times full-load power. This page explains how we
 measure each of them and gives the figures of the current build.
 
-The power table below comes from the layout of commit 7ff7528. The SRAM, IR and clock tables still give the layout of
+The power table below comes from the final layouts. The SRAM, IR and clock tables still give the layout of
 top sign-off 7 (the sign-off 7 build), before the region gates and the new outline, and are replaced by the final
 layout's figures once its measurements have run. Each table is written one row to a line,
 in the order in which the measurement prints its rows, so that a new log can be copied in directly.
@@ -90,8 +90,8 @@ register file views of the kit are typical-only, so every macro figure on this p
 Power by level
 --------------
 
-``make measure-power`` on the layout of commit 7ff7528 (the layout of top sign-off 8) with its typical parasitics and the
-bench of commit 6f27ec2, typical corner, in mW. ``all`` is the sum of the four walkers and the top.
+``make measure-power`` on the final layouts (walker sign-off 7, top sign-off 9) with their typical parasitics and the
+bench of commit 6f27ec2, run by ``make own-checks`` in the clean checkout of those runs, typical corner, in mW. ``all`` is the sum of the four walkers and the top.
 
 .. csv-table::
    :header: window, level, clock, registers, combinational, leakage, standard cells, macros, total
@@ -100,35 +100,35 @@ bench of commit 6f27ec2, typical corner, in mW. ``all`` is the sum of the four w
    full load, walker 0, 2.520, 1.593, 0.597, 0.0049, 4.715, 11.253, 15.968
    full load, walker 1, 2.521, 1.594, 0.598, 0.0048, 4.718, 11.232, 15.950
    full load, walker 2, 2.490, 1.572, 0.590, 0.0049, 4.657, 11.132, 15.789
-   full load, walker 3, 2.512, 1.589, 0.596, 0.0048, 4.703, 11.203, 15.906
-   full load, top, 1.839, 0.762, 0.283, 0.0108, 2.895, 2.242, 5.137
-   full load, all, 11.883, 7.111, 2.664, 0.0302, 21.687, 47.063, 68.750
+   full load, walker 3, 2.512, 1.589, 0.596, 0.0048, 4.702, 11.203, 15.905
+   full load, top, 1.818, 0.753, 0.264, 0.0104, 2.846, 2.242, 5.088
+   full load, all, 11.862, 7.102, 2.645, 0.0298, 21.638, 47.063, 68.701
    idle, walker 0, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
    idle, walker 1, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
    idle, walker 2, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
    idle, walker 3, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
-   idle, top, 0.837, 0.161, 0.000, 0.0111, 1.008, 0.387, 1.395
-   idle, all, 1.448, 0.505, 0.000, 0.0316, 1.985, 2.449, 4.434
+   idle, top, 0.828, 0.161, 0.000, 0.0107, 1.000, 0.387, 1.386
+   idle, all, 1.440, 0.505, 0.000, 0.0312, 1.976, 2.449, 4.425
    one walker, walker 0, 2.539, 1.652, 0.640, 0.0049, 4.836, 11.275, 16.111
    one walker, walker 1, 0.593, 0.300, 0.027, 0.0050, 0.925, 3.031, 3.956
-   one walker, walker 2, 0.592, 0.299, 0.028, 0.0050, 0.924, 3.025, 3.950
+   one walker, walker 2, 0.592, 0.299, 0.027, 0.0050, 0.924, 3.025, 3.950
    one walker, walker 3, 0.593, 0.300, 0.028, 0.0050, 0.926, 3.031, 3.957
-   one walker, top, 1.540, 0.537, 0.235, 0.0108, 2.322, 2.304, 4.626
-   one walker, all, 5.858, 3.088, 0.957, 0.0307, 9.934, 22.666, 32.600
+   one walker, top, 1.524, 0.529, 0.220, 0.0104, 2.283, 2.304, 4.588
+   one walker, all, 5.842, 3.081, 0.942, 0.0304, 9.895, 22.666, 32.561
 
-The targets compare standard-cell power only. Idle passes and one walker busy misses by 0.8 points.
+The targets compare standard-cell power only. Idle passes and one walker busy misses by 0.7 points.
 
 .. csv-table::
    :header: ratio, limit, measured, verdict
    :widths: 40 15 25 20
 
-   idle / full load, 15%, 9.2% (1.985 of 21.687 mW), PASS
-   one walker / full load, 45%, 45.8% (9.934 of 21.687 mW), FAIL
+   idle / full load, 15%, 9.1% (1.976 of 21.638 mW), PASS
+   one walker / full load, 45%, 45.7% (9.895 of 21.638 mW), FAIL
 
 The table shows where the power goes. Idle, each walker draws 0.24 mW in its free-running tree and registers, and the top
-0.84 mW in its clock network, most of it the wires of the free trunk that reaches the walkers' clock pins and the pin
+0.83 mW in its clock network, most of it the wires of the free trunk that reaches the walkers' clock pins and the pin
 registers along the south edge. With one walker busy, the busy walker draws 4.84 mW, a little more than a walker at full
-load, each of the others 0.93 mW for the marked rows that the dispatcher deals it, and the top 2.32 mW. Before the region
+load, each of the others 0.93 mW for the marked rows that the dispatcher deals it, and the top 2.28 mW. Before the region
 clock gates the same windows gave 28.7% and 56.2% on the layout of top sign-off 7; the runs record *Power: region gates
 and windows* follows the changes.
 

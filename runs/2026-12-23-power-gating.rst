@@ -41,12 +41,14 @@ top sign-off 7                      23.86 mW   6.85 mW    13.41 mW    28.7%     
 region gates (layout of c2fbf4c)    22.94 mW   2.13 mW    11.55 mW    9.3%        50.3%
 events, layout of d6bd8c9 [#]_      21.67 mW   1.89 mW    10.17 mW    8.7%        46.9%
 window on the longest walks         21.69 mW   1.99 mW    9.93 mW     9.2%        45.8%
+final layouts (sign-off 7 and 9)    21.64 mW   1.98 mW    9.90 mW     9.1%        45.7%
 ==================================  =========  =========  ==========  ==========  ================================
 
 .. [#] before the two terms of the second review
 
 The fourth row is the layout of commit 7ff7528 (top sign-off 8) measured before that run, with the typical parasitics of
-that layout. The final layout's own measurement is in the runs record of top sign-off 9.
+that layout. The last row is ``make own-checks`` on the final layouts of walker sign-off 7 and top sign-off 9, in the
+same clean checkout.
 
 In the one-walker window of the fourth row the busy walker draws 4.84 mW, each other walker 0.93 mW and the top 2.32 mW;
 at full load each walker draws about 4.70 mW and the top 2.90 mW. An idle walker draws 0.24 mW, so each of the three
@@ -58,7 +60,7 @@ and the walkers' free trees (0.24 mW each) are what the one-walker share still c
 What limits it and what was not tried
 -------------------------------------
 
-The one-walker share is 0.8 points over its target after these three attempts, so it stays in signoff/pending. Making
+The one-walker share is 0.7 points over its target after these three attempts, so it stays in signoff/pending. Making
 the walkers' trees cheaper when open would not help, because the full-load window carries four busy walkers against one
 in the one-walker window: it lowers both figures and raises the share. What would help is a cost paid only in the
 one-walker window or in every window alike. The next change we see is to let an idle walker's root gate close at the
