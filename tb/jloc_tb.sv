@@ -167,6 +167,14 @@ module jloc_tb;
   logic [32:0] case_sample_base [CASES] = '{33'h0_0004_0000, 33'h0_0567_0000, 33'h1_0000_0000, 33'h1_ffff_ff80,
                                             33'h0_0800_0000};
 
+  // Marker ranks of case short are served raised by this much, and its SAMPLE_BASE is written as much lower, so
+  // its sample indices have bits 30 to 34 set and only the address add modulo 2^33 reaches the case's samples.
+  logic [39:0] case_rank_offset [CASES] = '{40'h0, 40'h0, 40'h0, 40'h0, 40'h07_c000_0000};
+
+  function automatic logic [32:0] sample_base_setting(int c);
+    return case_sample_base[c] - case_rank_offset[c][32:0];
+  endfunction
+
   // ring results
   logic [31:0] top_counter [5] = '{default: '0};
   logic [31:0] walker_counter [4][9] = '{default: '{default: '0}};
@@ -454,17 +462,20 @@ module jloc_tb;
 
   // configuration of one case, written as one burst
   task automatic configure(int c);
+    logic [32:0] base;
+    base = sample_base_setting(c);
     region_valid[c] = 1'b1;
     region_case[c] = c;
     region_line_base[c] = case_line_base[c];
     region_sample_base[c] = case_sample_base[c];
+    region_rank_offset[c] = case_rank_offset[c];
     u_ring.frame_in[0] = frame(OP_BROADCAST, 0, 8'h08, 32'(case_line_base[c]));
     u_ring.frame_in[1] = frame(OP_BROADCAST, 0, 8'h09, dollar_row[c][31:0]);
     u_ring.frame_in[2] = frame(OP_BROADCAST, 0, 8'h0a, 32'(dollar_row[c][34:32]));
     u_ring.frame_in[3] = frame(OP_WRITE, 0, 8'h02, text_length[c][31:0]);
     u_ring.frame_in[4] = frame(OP_WRITE, 0, 8'h03, 32'(text_length[c][34:32]));
-    u_ring.frame_in[5] = frame(OP_WRITE, 0, 8'h04, case_sample_base[c][31:0]);
-    u_ring.frame_in[6] = frame(OP_WRITE, 0, 8'h05, 32'(case_sample_base[c][32]));
+    u_ring.frame_in[5] = frame(OP_WRITE, 0, 8'h04, base[31:0]);
+    u_ring.frame_in[6] = frame(OP_WRITE, 0, 8'h05, 32'(base[32]));
     ring_exchange(7);
   endtask
 
@@ -1745,7 +1756,7 @@ module jloc_tb;
         fail($sformatf("counter 0x%0h of node %0d reads 0x%h, flag %0d, during core reset", burst_address[i], burst_node[i],
                        burst_data[i], burst_flag[i]));
     ring_read(0, 8'h04, data, flag);
-    if (data !== case_sample_base[CASE_MAIN][31:0]) fail($sformatf("SAMPLE_BASE_LO reads 0x%h during core reset", data));
+    if (data !== 32'(sample_base_setting(CASE_MAIN))) fail($sformatf("SAMPLE_BASE_LO reads 0x%h during core reset", data));
     note($sformatf("%0d line and %0d sample responses outstanding at the reset", line_stale_count(), u_sample.stale_count()));
     stale_spacing = 4;
     release_core_reset();
@@ -1977,8 +1988,8 @@ module jloc_tb;
     u_ring.frame_in[3] = frame(OP_BROADCAST, 0, 8'h0a, 32'(dollar_row[CASE_TWOIDX][34:32]));
     u_ring.frame_in[4] = frame(OP_WRITE, 0, 8'h02, text_length[CASE_TWOIDX][31:0]);
     u_ring.frame_in[5] = frame(OP_WRITE, 0, 8'h03, 32'(text_length[CASE_TWOIDX][34:32]));
-    u_ring.frame_in[6] = frame(OP_WRITE, 0, 8'h04, case_sample_base[CASE_TWOIDX][31:0]);
-    u_ring.frame_in[7] = frame(OP_WRITE, 0, 8'h05, 32'(case_sample_base[CASE_TWOIDX][32]));
+    u_ring.frame_in[6] = frame(OP_WRITE, 0, 8'h04, 32'(sample_base_setting(CASE_TWOIDX)));
+    u_ring.frame_in[7] = frame(OP_WRITE, 0, 8'h05, 32'(sample_base_setting(CASE_TWOIDX) >> 32));
     for (int i = 8; i < 20; i++) u_ring.frame_in[i] = frame(OP_REPLY, 0, 8'hee, 32'(i));
     u_ring.frame_in[20] = frame(OP_WRITE, 0, 8'h00, 32'h1);
     // intervals of the second index are sent after the core has seen the enable fall

@@ -72,6 +72,7 @@ package jloc_tb_pkg;
   int region_case [REGIONS] = '{default: '0};
   logic [29:0] region_line_base [REGIONS] = '{default: '0};
   logic [32:0] region_sample_base [REGIONS] = '{default: '0};
+  logic [39:0] region_rank_offset [REGIONS] = '{default: '0};
 
   // scoreboard, in output order
   logic [63:0] expected_position [$];
@@ -230,6 +231,7 @@ package jloc_tb_pkg;
       bucket = address - region_line_base[i];
       if (region_valid[i] && bucket < bucket_count[region_case[i]]) begin
         data = index_mem[region_case[i]][bucket];
+        data[231:192] = data[231:192] + region_rank_offset[i];
         region = i;
         return 1'b1;
       end
