@@ -199,7 +199,7 @@ module jloc_walker
   logic                   bist_active;
   logic [3:0]             engine_done;
   logic [3:0]             engine_fail;
-  logic [8:0]             events_q;
+  logic [8:0]             count_events;
 
   // Every source of a gated-domain change is in busy one cycle ahead, since
   // the gate enable is a register.
@@ -511,21 +511,19 @@ module jloc_walker
   );
 
   // counter events, bit i counts register 0x10+i
-  always_ff @(posedge core_gated_clk) begin
-    if (!core_rst_n_q) begin
-      events_q <= '0;
-    end else begin
-      events_q[0] <= w0_new;
-      events_q[1] <= event_step;
-      events_q[2] <= event_hit;
-      events_q[3] <= event_miss;
-      events_q[4] <= event_merge;
-      events_q[5] <= fill_accept;
-      events_q[6] <= fill_valid & ~fill_accept;
-      events_q[7] <= w5_finish & sample_err;
-      events_q[8] <= w5_finish;
-    end
-  end
+  // The counters take each event at its own edge, because the root gate may
+  // shut right after the edge at which the last walk leaves W5.
+  assign count_events = {
+    w5_finish,
+    w5_finish & sample_err,
+    fill_valid & ~fill_accept,
+    fill_accept,
+    event_merge,
+    event_miss,
+    event_hit,
+    event_step,
+    w0_new
+  };
 
   // memory BIST
   jloc_mbist_control #(
@@ -552,7 +550,7 @@ module jloc_walker
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
-    .count_events     (events_q),
+    .count_events     (count_events),
     .core_status      ({mbist_fail, mbist_done, sweeping, enabled, ~core_rst_n_q}),
     .snapshot_pending (snapshot_pending),
     .index_base       (ring_index_base),

@@ -144,6 +144,8 @@ module jloc_walker_scheduler
   assign w1_replay = replay_q[w1_slot];
   assign w1_replay_entry = park_entry_q[w1_slot];
 
-  assign live = ~&free_q;
+  // A slot that W5 frees at this edge no longer counts, so that the root gate
+  // can shut on the edge at which the last walk leaves.
+  assign live = take_new | ~&(free_q | set_free);
 
 endmodule
