@@ -6,7 +6,9 @@ through it. A second review of the changed plan found DR-11 to DR-16. DR-17 to D
 the specification, DR-25 to DR-28 from the first synthesis, scan insertion and bench runs, DR-29 from the walker's layout
 as built, DR-30 to DR-36 from a review of the region clock gates (*Specification*, section Clock gating and power) made before
 their RTL by a reviewer who had no part in them, given the change and the specification, and DR-37 to DR-39 from a
-second such review of the event-driven reorder and sample region and the gates on request and sample catch registers. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
+second such review of the event-driven reorder and sample region and the gates on request and sample catch registers,
+and DR-40 to DR-43 from a third such review of the walker's root gate shutting at the edge on which the last walk leaves
+W5. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
 their outcome.
 
 Bench runs are named by their ``+test=`` argument, and each of the eleven sign-off runs passes in both simulators that the
@@ -340,3 +342,30 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - minor, documents only
      - *Interface* and the specification name the gates on ``scan_en`` and what they do in a capture cycle.
      - Documents of the commit that added the gates.
+   * - DR-40
+     - With the root gate shut at the last walk's W5 edge, event counters that take their events from a register one edge
+       later never see the last walk's events before a snapshot, so counters 0x10, 0x11, 0x15, 0x17 and 0x18 come out one
+       short in each walker.
+     - serious, wrong counters if the enable changes alone
+     - The counters take each event at its own edge, and the event register is gone.
+     - The review built the new enable with the old event register: runs idle, one_walker, misses, short and workload
+       fail on the walkers' finished count. With both parts of the change every bench run passes in both simulators.
+   * - DR-41
+     - The scheduler's live term also held a walk taken at this edge, which the queued input already holds, so the term
+       changed nothing, lengthened the enable path and would leave a mutant that no test can catch.
+     - minor, redundant logic
+     - The term is dropped. The queued input holds the gate in the cycle in which W0 takes a new walk.
+     - Every bench run passes in both simulators after the change.
+   * - DR-42
+     - The specification said that the gate shuts right after the last walk leaves, but a walk that finishes on a replay
+       frees its miss entry at the same edge, and the miss unit's live term keeps the gate open for one more edge, as do a
+       fill in flight, a queued input or a pending snapshot.
+     - minor, documents only
+     - *Specification*, section Clocks, resets and modes, says the gate shuts then when nothing else holds it open.
+     - Documents of the commit that made the change.
+   * - DR-43
+     - The enable register's input now comes from W5's slot through a 128-slot decode and reduction, and the counters'
+       enables come straight from W5's and the miss unit's logic, both without a register, across the walker.
+     - minor, setup at the slow corner
+     - None needed if sign-off's setup check passes on the new layout.
+     - Walker sign-off of the new layout (runs record *Release*).

@@ -343,8 +343,8 @@ synchronized and add one register stage of their own. All other logic resets syn
 reset. The walker's root clock gate is therefore open while it is busy (live walks, a pending fill or a queued input), while
 the core reset is asserted and for 16 cycles after it, while ``mbist_en`` is high, while a counter snapshot is pending,
 during the tag sweep and during the quiet window. A walk stops counting as live at the edge on which W5 frees its slot,
-and the event counters take each event at its own edge, so the gate shuts right after the edge at which the last walk
-leaves. ``test_mode`` drives the gate's test enable.
+and the event counters take each event at its own edge, so when nothing else holds the gate open it shuts right after
+the edge at which the last walk leaves. ``test_mode`` drives the gate's test enable.
 
 What a reset of each domain alone does at the ports, the reset epoch, the quiet window and the credit restart are specified
 in *Interface*. The reasons behind them are the hazards of the design review: responses that the fabric delivers after a core

@@ -145,7 +145,8 @@ module jloc_walker_scheduler
   assign w1_replay_entry = park_entry_q[w1_slot];
 
   // A slot that W5 frees at this edge no longer counts, so that the root gate
-  // can shut on the edge at which the last walk leaves.
-  assign live = take_new | ~&(free_q | set_free);
+  // can shut on the edge at which the last walk leaves. A slot taken at this
+  // edge is left out too, because the queued input already holds the gate.
+  assign live = ~&(free_q | set_free);
 
 endmodule
