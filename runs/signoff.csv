@@ -20,19 +20,19 @@ jloc_top,bench_walker3_steps_per_kcycle,958
 jloc_top,bench_window_cycles,12000
 jloc_top,bench_window_end_ns,57265
 jloc_top,bench_window_start_ns,42265
-jloc_top,cell_area_um2,6994.99
+jloc_top,cell_area_um2,7123.47
 jloc_top,core_area_um2,119276
 jloc_top,die_area_um2,121039
 jloc_top,excepted_endpoints,684
 jloc_top,exceptions,10
-jloc_top,hold_slack_ns,0.009303
+jloc_top,hold_slack_ns,0.008618
 jloc_top,max_delays_ns,1.25
 jloc_top,period_ns,1.25
-jloc_top,power_mw,100.836
-jloc_top,setup_slack_ns,0.053514
-jloc_top,synth_cells,17761
+jloc_top,power_mw,100.382
+jloc_top,setup_slack_ns,0.032679
+jloc_top,synth_cells,17771
 jloc_top,timed_endpoints,53841
-jloc_top,wire_length_um,1.0318e+06
+jloc_top,wire_length_um,1.0369e+06
 jloc_walker,bench_cycles,57410
 jloc_walker,bench_idle_cycles,4000
 jloc_walker,bench_idle_end_ns,29467.5
@@ -54,16 +54,16 @@ jloc_walker,bench_walker3_steps_per_kcycle,958
 jloc_walker,bench_window_cycles,12000
 jloc_walker,bench_window_end_ns,57265
 jloc_walker,bench_window_start_ns,42265
-jloc_walker,cell_area_um2,4166.29
+jloc_walker,cell_area_um2,4148.78
 jloc_walker,core_area_um2,14580
 jloc_walker,die_area_um2,15109.5
 jloc_walker,excepted_endpoints,624
 jloc_walker,exceptions,8
-jloc_walker,hold_slack_ns,0.010651
+jloc_walker,hold_slack_ns,0.010209
 jloc_walker,max_delays_ns,1.25
 jloc_walker,period_ns,1.25
-jloc_walker,power_mw,22.7512
-jloc_walker,setup_slack_ns,0.081767
-jloc_walker,synth_cells,19824
-jloc_walker,timed_endpoints,36111
-jloc_walker,wire_length_um,202966
+jloc_walker,power_mw,22.6153
+jloc_walker,setup_slack_ns,0.08173
+jloc_walker,synth_cells,20021
+jloc_walker,timed_endpoints,36102
+jloc_walker,wire_length_um,197248
