@@ -367,5 +367,6 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The enable register's input now comes from W5's slot through a 128-slot decode and reduction, and the counters'
        enables come straight from W5's and the miss unit's logic, both without a register, across the walker.
      - minor, setup at the slow corner
-     - None needed if sign-off's setup check passes on the new layout.
-     - Walker sign-off of the new layout (runs record *Release*).
+     - None needed, since sign-off's setup check passes on the new layout.
+     - Release 1.0: walker setup +81.7 ps and top setup +32.7 ps at SS, SIGNOFF PASS at both levels (runs record
+       *Release 1.0*).

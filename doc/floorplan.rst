@@ -212,7 +212,8 @@ need is
    die 137.16 x 110.16 um = 15,110 um2
 
 We kept the 400 rows and widened the walker, so that the top keeps its die height and its band. The final layout
-measures 52.8% (``make measure-util``: 4,218 um2 of cells and taps and 3,481 um2 of macros over 14,580 um2).
+measures 52.7% in release 1.0 (``make measure-util``: 4,201 um2 of cells and taps and 3,481 um2 of macros over 14,580
+um2), and measured 52.8% at walker sign-off 7.
 
 Three outlines of about the same core area were compared at the top's global route. These were layout trials, each
 with a walker abstract from its own floorplan and the netlists of that time, and no run record keeps them. The last

@@ -7,13 +7,11 @@ edge toward the memory fabric. The block is built in R0, and the pin order below
 Ports, formats and the rules at each port are specified in *Interface*. This note says what the chip must provide and
 what it gets.
 
-Coordinates and layout figures here come from the final layout, which ``make signoff`` built from a clean checkout of
-commit 7ff7528 (walker sign-off 7), with the top rebuilt from its clock tree on at commit f0d9b02 (top sign-off 9). The
-pins, outline and grid did not change between the two top runs. The figures that still come from an earlier run name it. The chip's floorplan should read the pins from the files named below rather than from these tables.
+Coordinates and layout figures here come from the layout of release 1.0, which ``make signoff`` built from a clean
+checkout of commit 2a928ca (runs record *Release 1.0*). The figures that still come from an earlier run name it. The chip's floorplan should read the pins from the files named below rather than from these tables.
 
 The outline is among the locked limits. The top's 616.6 by 196.3 um (121,039 um²) must stay within 122,000 um², and
-the walker's 137.16 by 110.16 um (15,110 um²) within 14,800 to 15,400 um². Both passed the goals check of walker
-sign-off 7 and top sign-off 8. The four walkers stand in a row along the north edge, at x = 15.984, 165.120, 314.256 and
+the walker's 137.16 by 110.16 um (15,110 um²) within 14,800 to 15,400 um². Both passed the goals check of release 1.0. The four walkers stand in a row along the north edge, at x = 15.984, 165.120, 314.256 and
 463.392 um and y = 85.008 um, with channels of 11.976 um between them (``COMPONENTS`` of
 ``build/jloc_top/jloc_top.def``).
 
@@ -135,26 +133,29 @@ reset synchronizers resets synchronously.
 
 The port budgets count from the mean arrival of each clock at the block's registers, not from its clock pin. The chip's
 tree must therefore treat each clock pin of the block as a sink with the insertion delay below, so that the partners'
-registers and the block's port registers see one edge. The table's figures are from top sign-off 7. On the final layout
-``make measure-clock`` gives the top's registers 740 to 810 ps at SS from ``core_clk`` (the specification, section Clock
-plan), and top sign-off 9 reports a clock latency of 749 ps and a skew of 47.5 ps.
+registers and the block's port registers see one edge. The table's figures are from release 1.0 (``make
+measure-clock`` for the mean over all registers, sign-off's clock check for the port registers and the slew).
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - figure, top sign-off 7
+   * - figure, release 1.0
      - value
    * - ``core_clk`` latency, pin to registers, mean
-     - 673 ps at SS (0.63 V, 100 C), 484 ps at TT, 375 ps at FF
+     - 738 ps at SS (0.63 V, 100 C), 527 ps at TT
+   * - ``core_clk`` latency, pin to port registers, mean
+     - 719 ps at SS, 514 ps at TT, 397 ps at FF
    * - ``ring_clk`` latency, pin to registers, mean
-     - 535 ps at SS, 386 ps at TT, 300 ps at FF
-   * - clock skew
-     - 37 ps
-   * - port registers, furthest from the mean arrival
-     - 27 ps
+     - 505 ps at SS, 365 ps at TT
+   * - ``ring_clk`` latency, pin to port registers, mean
+     - 493 ps at SS, 357 ps at TT, 280 ps at FF
+   * - ``core_clk`` skew over all registers and macros
+     - 78 ps at SS, 55 ps at TT
+   * - port registers, spread of their arrivals
+     - 40 ps at SS
    * - worst clock-pin slew at TT
-     - 58 ps
+     - 30 ps
 
 The outside delays below are those the block was signed off against, with 35 ps of setup and 8 ps of hold uncertainty
 on each clock and 5% OCV. Every minimum delay is 0, counted from the same mean arrival. Inputs are timed with a
@@ -202,9 +203,8 @@ The ``mbist_en`` and scan budgets assume that the tester's registers sit beside 
 ``test_mode`` are held constant in each mode by case analysis, so the tester must change them only while both clocks are
 stopped.
 
-Top sign-off 9 gave a worst setup slack of +53.5 ps and a worst hold slack of +9.3 ps (its figures ``setup_slack_ns``
-and ``hold_slack_ns``). Top sign-off 7 had given +89.1 ps of setup at SS and +10.8 ps of hold at FF, worst over the
-three modes.
+Release 1.0 gave a worst setup slack of +32.7 ps at SS and a worst hold slack of +8.6 ps at FF at the top, worst over the
+three modes (its figures ``setup_slack_ns`` and ``hold_slack_ns``).
 
 
 Resets and start-up
@@ -371,7 +371,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS an
 the vertical M9 straps of its mesh, 114 of each net, 1.6 um wide and 5.4 um apart. ``VDD`` straps are centred at
 x = 1.58 + 5.4n um and ``VSS`` straps at x = 4.28 + 5.4n um (n = 0 to 113), and they run from y 0.78 (``VSS`` 1.071) to
 195.219 um. M8 carries 36 horizontal straps of each net with the same width and pitch, ``VDD`` at y = 1.58 + 5.4n um and
-``VSS`` at y = 4.28 + 5.4n um. These are the final build's DEF (``PINS`` and ``SPECIALNETS``), from the mesh settings
+``VSS`` at y = 4.28 + 5.4n um. These are the DEF of release 1.0 (``PINS`` and ``SPECIALNETS``), from the mesh settings
 of ``flow/top/settings.tcl`` (``mesh_width``, ``mesh_pitch``, ``mesh_offset``). The block's own grid reaches down from
 there (*Floorplan*, section Power grid).
 
@@ -396,7 +396,7 @@ assumed. The sites come from ``bump_pitch``, ``bump_origin`` and ``bump_pad`` in
        ``signoff/jloc_top.toml``)
 
 The feed points are written from the floorplan by ``make top-bump-sources`` (``build/jloc_top/bump_sources.toml``), and
-``make check-bump-sources`` compares them with the sign-off configuration. In the final build it passed with 186
+``make check-bump-sources`` compares them with the sign-off configuration. In release 1.0 it passed with 186
 ``VDD`` and 186 ``VSS`` points as generated, and the top's drop analysis there fed each net at those 186 points.
 
 A chip whose bump grid does not fall on these sites, or puts the nets the other way round, moves the feed points and
@@ -412,20 +412,20 @@ the chip's supply and the bumps is the chip's own.
      - value
      - run
    * - full-load power, workload window, TT
-     - 100.84 mW (estimate)
-     - top sign-off 9 (``power_mw``)
+     - 100.38 mW (estimate)
+     - release 1.0, top (``power_mw``)
    * - static drop at 1.25 times full load, top, ``VDD`` / ``VSS``
-     - 0.58% / 0.58% (limit 1.6%, estimate)
-     - ``make measure-ir``, final build
+     - 0.52% / 0.64% (limit 1.6%, estimate)
+     - ``make measure-ir``, release 1.0
    * - static drop at 1.25 times full load, walker, ``VDD`` / ``VSS``
-     - 0.23% / 0.22% (limit 0.8%, estimate)
-     - ``make measure-ir``, final build
+     - 0.23% / 0.44% (limit 0.8%, estimate)
+     - ``make measure-ir``, release 1.0
    * - static drop at 1.25 times full load, both levels, ``VDD`` / ``VSS``
-     - 0.82% / 0.80% (limit 3%, estimate)
-     - ``make measure-ir``, final build
+     - 0.76% / 1.08% (limit 3%, estimate)
+     - ``make measure-ir``, release 1.0
    * - standard-cell power, full load / idle / one walker busy, TT
-     - 21.687 / 1.985 / 9.934 mW
-     - ``make measure-power``, final build
+     - 21.128 / 1.926 / 9.427 mW
+     - ``make measure-power``, release 1.0
 
 
 Layers and keep-outs
@@ -468,7 +468,7 @@ Scan
 ~~~~
 
 The block has 80 chains, each with its own ``scan_in`` and ``scan_out`` pin, and no chain mixes clocks. The lengths
-below are those of the final build's stitching reports (``build/jloc_top/scan_chains.txt`` and
+below are those of the stitching reports of release 1.0 (``build/jloc_top/scan_chains.txt`` and
 ``build/jloc_walker/scan_chains.txt``).
 
 .. list-table::
@@ -494,17 +494,18 @@ below are those of the final build's stitching reports (``build/jloc_top/scan_ch
    * - 16 + 16k to 30 + 16k
      - walker k
      - ``core_clk``
-     - 338
+     - 337 or 338
    * - 31 + 16k
      - walker k
      - ``ring_clk``
      - 178
 
 The longest chain has 442 flops, so one load takes 442 shift cycles, 4.42 us at 100 MHz. The chains are stitched by
-location after placement, so their order and polarity change with every layout. In the final build 72 of the 80 chains
-invert between ``scan_in`` and ``scan_out``, all but top chains 0, 1, 3, 5, 7, 9, 11 and 13. ``make scan-shift`` shifts
-a random stream through every chain of the final netlists and traces each against the stitching report, and in the
-final build it passed (100 cases, 0 failed).
+location after placement, so their order and polarity change with every layout. In release 1.0, 36 of the 80 chains
+invert between ``scan_in`` and ``scan_out`` (the seven top chains of 442 flops, the top's ring chain, and in each walker
+the six chains of 338 flops and the ring chain), and the stitching reports give each chain's polarity. ``make
+scan-shift`` shifts a random stream through every chain of the final netlists and traces each against the stitching
+report, and in release 1.0 it passed for all 96 chains of both netlists, with both negative cases caught.
 
 In ``shift`` every clock gate is open. The walkers' root gates, the register files' gates and every gate that
 synthesis adds take ``test_mode`` on their test enable, and the top's region gates, its request, sample-catch and
@@ -523,7 +524,7 @@ high if any failed. Both are registered and hold until the next reset. The same 
 over the ring, for the whole block at node 0 and for each walker at its own node. In ``bist`` the function ports are not
 used, so the fabric and link partners keep their valid inputs low.
 
-On the top's netlist of the final build, ``mbist_done`` rose 1,291 core cycles after the reset release, about 1.6 us at
+On the top's netlist of release 1.0, ``mbist_done`` rose 1,291 core cycles after the reset release, about 1.6 us at
 800 MHz, and on the walker's 1,287 cycles (``make netlist-mbist``, which also checks that an injected macro fault raises
 ``mbist_fail``).
 
@@ -577,24 +578,22 @@ committed.
      - the block's constraints in chip timing, and the record of the boundary budgets
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and the corners differ only
-through the cell libraries. The final build ran ``make signoff`` and not ``make handoff``, so no view of the final
-layout has been built or read back yet.
+through the cell libraries. ``make handoff`` in the build of release 1.0 wrote every view of both levels and read each
+one back without a failure (runs record *Release 1.0*).
 
 
 What is not signed off or only estimated
 ----------------------------------------
 
-Walker sign-off 7 and top sign-off 9 gave SIGNOFF PASS on the final layouts (top sign-off 8 had failed on clock slew
-behind the interval queue's gate, fixed in the top's clock script). The block is still not signed off as a whole,
-because one of the project's own targets is missed. The open items are the following.
+Both levels gave SIGNOFF PASS on the layouts of release 1.0, in ``make signoff`` and in the release runs, and every
+target that the project measures itself is met, the partial-load power shares among them (idle 9.1% and one walker busy
+44.6% of full load's standard-cell power). What stays estimated or unchecked is the following.
 
-- Standard-cell power with one walker busy is 9.895 mW, 45.7% of full load's 21.638 mW, against 45%
-  (``make measure-power``, final layouts). The idle window meets its target at 9.1%.
 - The macros have typical timing and power views only. Their paths carry a 10% derate, and every figure that rests on
   them is an estimate, including the macros' share of the full-load power and the drop analysis that uses it.
 - The kit has no layout for the macros, so the GDS holds empty cells in their place. DRC and LVS inside the macros are
   not checked, and real macro layouts must be merged in before tape-out.
 - The kit has no antenna rules, so antennas are not judged.
-- Flat timing across both levels (``make flat-timing``, final build: +45.2 ps setup and +19.5 ps hold at SS,
-  +320.7 ps setup and +7.1 ps hold at FF) times the pin paths against the mean arrival of the walkers' and the top's
+- Flat timing across both levels (``make flat-timing``, release 1.0: +28.2 ps setup and +22.5 ps hold at SS,
+  +343.5 ps setup and +8.6 ps hold at FF) times the pin paths against the mean arrival of the walkers' and the top's
   registers together, not the top's alone as sign-off does.

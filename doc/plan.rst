@@ -504,7 +504,7 @@ sign-off 6,
 which lies within the walker's outline goal of 14,800 to 15,400 um2. The first plan's outline of 118 by 102 um left
 about 2,900 um2 for cells and taps, 0.12 um2 for each of 24,000 cells. Layout placed 27,541 cells in 4,193 um2 without
 taps (walker sign-off 6), 0.15 um2 a cell, so the outline grew. It keeps 400 rows, so that the top keeps its band, and
-the final layout measures 52.8% (``make measure-util``). *Floorplan*, section "Walker outline", compares the outlines
+the layout of release 1.0 measures 52.7% (``make measure-util``). *Floorplan*, section "Walker outline", compares the outlines
 that were tried.
 
 Clocking
@@ -796,8 +796,8 @@ The tree of each level is a short free-running trunk from the clock pin to the r
 registers, and a subtree below each gate. We place no gate by hand. The placer puts each gate near its enable register
 and its subtree, and the tree builder balances the subtrees to the trunk.
 
-Measured on the final layouts (``make measure-clock``, SS, OCV derates off, walker sign-off 7 and the top of commit
-f0d9b02), the insertion delays are made up as follows.
+Measured on the layouts of release 1.0 (``make measure-clock``, SS, OCV derates off), the insertion delays are made up
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -807,14 +807,14 @@ f0d9b02), the insertion delays are made up as follows.
      - core clock at SS
      - made of
    * - walker
-     - 317 to 358 ps, skew 41 ps
-     - the root gate beside the clock pin (31 ps) and about eight buffer stages (289 ps) with 38 ps of wire to the
-       context register file, the latest sink; the registers lie 317 to 346 ps from the pin
+     - 321 to 365 ps, skew 44 ps
+     - the root gate beside the clock pin (31 ps) and about eight buffer stages (302 ps) with 33 ps of wire to the
+       context register file, the latest sink; the registers lie 321 to 364 ps from the pin
    * - top
-     - 740 to 810 ps, skew 70 ps
-     - the trunk along the band to the walkers' clock pins, reached at 401 to 428 ps, then the walker's own 317 to 358 ps,
+     - 715 to 793 ps, skew 78 ps
+     - the trunk along the band to the walkers' clock pins, reached at 398 to 411 ps, then the walker's own 321 to 365 ps,
        to which every top register is balanced so that the registers on both sides of the band meet; the latest sink
-       (the interval queue's read clock) has 649 ps in buffers, 35 ps in its gate and 126 ps of wire
+       (a reorder buffer half's read clock) has 650 ps in buffers, 35 ps in its gate and 108 ps of wire
 
 Every picosecond of this is derated on both sides of each path, but only the difference between launch and capture
 counts against the period. The gating change did not shorten the top's delay: the top's registers are balanced to the

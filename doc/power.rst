@@ -2,15 +2,14 @@ Power
 =====
 
 Jabbah-LOC draws its power in four walker partitions and the top. Each walker holds four macros (the 128x64 context
-register file, two 64x256 data SRAMs and the 64x28 tag SRAM) and 27,545 leaf cells in its final netlist. The top holds
+register file, two 64x256 data SRAMs and the 64x28 tag SRAM) and 26,902 leaf cells in its final netlist. The top holds
 three macros (the 64x64 interval queue and the two 128x64 halves of the reorder buffer) and its own cells. The
 specification sets three power targets on the standard cells (idle and one busy walker against full load), asks that
 idle macros see no enable, and limits the static IR drop at 1.25 times full-load power. This page explains how we
 measure each of them and gives the figures of the current build.
 
-The power table below comes from the final layouts. The SRAM, IR and clock tables still give the layout of
-top sign-off 7 (the sign-off 7 build), before the region gates and the new outline, and are replaced by the final
-layout's figures once its measurements have run. Each table is written one row to a line,
+Every table below comes from the final layouts of release 1.0 (commit 2a928ca), measured by ``make own-checks`` in the
+clean checkout of the release run (runs record *Release 1.0*). Each table is written one row to a line,
 in the order in which the measurement prints its rows, so that a new log can be copied in directly.
 
 Windows of the testbench
@@ -59,7 +58,7 @@ rebuilt whenever a netlist changes. The full-load simulation takes most of the t
 
 OpenSTA then reads the kit's typical libraries (TT, 0.7 V), both netlists, the top's constraints in ``func`` mode and
 sign-off's typical parasitics of each level (``parasitics/TT.spef``, read once for the top and once for each walker
-under its instance path). It annotates 536,081 pins from each dump. The remaining 11,846 pins have no dumped net and are
+under its instance path). It annotates 542,813 pins from each dump. The remaining 11,843 pins have no dumped net and are
 left to the timer's own activity propagation. Every leaf cell is put into the group that the timer's own power report
 uses:
 
@@ -90,47 +89,48 @@ register file views of the kit are typical-only, so every macro figure on this p
 Power by level
 --------------
 
-``make measure-power`` on the final layouts (walker sign-off 7, top sign-off 9) with their typical parasitics and the
-bench of commit 6f27ec2, run by ``make own-checks`` in the clean checkout of those runs, typical corner, in mW. ``all`` is the sum of the four walkers and the top.
+``make measure-power`` on the final layouts of release 1.0 with their typical parasitics and the bench of the release
+commit, typical corner, in mW. ``all`` is the sum of the four walkers and the top.
 
 .. csv-table::
    :header: window, level, clock, registers, combinational, leakage, standard cells, macros, total
    :widths: 12 10 10 10 12 10 10 10 10
 
-   full load, walker 0, 2.520, 1.593, 0.597, 0.0049, 4.715, 11.253, 15.968
-   full load, walker 1, 2.521, 1.594, 0.598, 0.0048, 4.718, 11.232, 15.950
-   full load, walker 2, 2.490, 1.572, 0.590, 0.0049, 4.657, 11.132, 15.789
-   full load, walker 3, 2.512, 1.589, 0.596, 0.0048, 4.702, 11.203, 15.905
-   full load, top, 1.818, 0.753, 0.264, 0.0104, 2.846, 2.242, 5.088
-   full load, all, 11.862, 7.102, 2.645, 0.0298, 21.638, 47.063, 68.701
-   idle, walker 0, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
-   idle, walker 1, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
-   idle, walker 2, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
-   idle, walker 3, 0.153, 0.086, 0.000, 0.0051, 0.244, 0.516, 0.760
-   idle, top, 0.828, 0.161, 0.000, 0.0107, 1.000, 0.387, 1.386
-   idle, all, 1.440, 0.505, 0.000, 0.0312, 1.976, 2.449, 4.425
-   one walker, walker 0, 2.539, 1.652, 0.640, 0.0049, 4.836, 11.275, 16.111
-   one walker, walker 1, 0.593, 0.300, 0.027, 0.0050, 0.925, 3.031, 3.956
-   one walker, walker 2, 0.592, 0.299, 0.027, 0.0050, 0.924, 3.025, 3.950
-   one walker, walker 3, 0.593, 0.300, 0.028, 0.0050, 0.926, 3.031, 3.957
-   one walker, top, 1.524, 0.529, 0.220, 0.0104, 2.283, 2.304, 4.588
-   one walker, all, 5.842, 3.081, 0.942, 0.0304, 9.895, 22.666, 32.561
+   full load, walker 0, 2.477, 1.475, 0.607, 0.0048, 4.564, 11.252, 15.817
+   full load, walker 1, 2.478, 1.476, 0.608, 0.0048, 4.567, 11.229, 15.796
+   full load, walker 2, 2.446, 1.456, 0.601, 0.0048, 4.507, 11.127, 15.634
+   full load, walker 3, 2.469, 1.472, 0.607, 0.0048, 4.552, 11.200, 15.752
+   full load, top, 1.893, 0.749, 0.285, 0.0110, 2.939, 2.242, 5.181
+   full load, all, 11.763, 6.629, 2.707, 0.0302, 21.129, 47.051, 68.180
+   idle, walker 0, 0.142, 0.085, 0.000, 0.0051, 0.233, 0.516, 0.748
+   idle, walker 1, 0.142, 0.085, 0.000, 0.0051, 0.233, 0.516, 0.748
+   idle, walker 2, 0.142, 0.085, 0.000, 0.0051, 0.233, 0.516, 0.748
+   idle, walker 3, 0.142, 0.085, 0.000, 0.0051, 0.233, 0.516, 0.748
+   idle, top, 0.824, 0.160, 0.000, 0.0113, 0.995, 0.387, 1.382
+   idle, all, 1.392, 0.502, 0.000, 0.0318, 1.926, 2.449, 4.375
+   one walker, walker 0, 2.494, 1.533, 0.647, 0.0048, 4.679, 11.275, 15.954
+   one walker, walker 1, 0.520, 0.253, 0.028, 0.0050, 0.807, 2.673, 3.480
+   one walker, walker 2, 0.520, 0.253, 0.028, 0.0050, 0.806, 2.668, 3.473
+   one walker, walker 3, 0.520, 0.253, 0.028, 0.0050, 0.807, 2.673, 3.480
+   one walker, top, 1.559, 0.527, 0.232, 0.0109, 2.329, 2.304, 4.633
+   one walker, all, 5.614, 2.819, 0.963, 0.0307, 9.428, 21.593, 31.021
 
-The targets compare standard-cell power only. Idle passes and one walker busy misses by 0.7 points.
+The targets compare standard-cell power only, and both are met.
 
 .. csv-table::
    :header: ratio, limit, measured, verdict
    :widths: 40 15 25 20
 
-   idle / full load, 15%, 9.1% (1.976 of 21.638 mW), PASS
-   one walker / full load, 45%, 45.7% (9.895 of 21.638 mW), FAIL
+   idle / full load, 15%, 9.1% (1.926 of 21.128 mW), PASS
+   one walker / full load, 45%, 44.6% (9.427 of 21.128 mW), PASS
 
-The table shows where the power goes. Idle, each walker draws 0.24 mW in its free-running tree and registers, and the top
-0.83 mW in its clock network, most of it the wires of the free trunk that reaches the walkers' clock pins and the pin
-registers along the south edge. With one walker busy, the busy walker draws 4.84 mW, a little more than a walker at full
-load, each of the others 0.93 mW for the marked rows that the dispatcher deals it, and the top 2.28 mW. Before the region
-clock gates the same windows gave 28.7% and 56.2% on the layout of top sign-off 7; the runs record *Power: region gates
-and windows* follows the changes.
+The table shows where the power goes. Idle, each walker draws 0.23 mW in its free-running tree and registers, and the top
+0.82 mW in its clock network, most of it the wires of the free trunk that reaches the walkers' clock pins and the pin
+registers along the south edge. With one walker busy, the busy walker draws 4.68 mW, a little more than a walker at full
+load, each of the others 0.81 mW for the marked rows that the dispatcher deals it, and the top 2.33 mW. Each of those rows
+opens the quiet walker's root gate for six edges, W0 to W5, because the gate shuts at the edge on which the last walk
+leaves W5. Before the region clock gates the same windows gave 28.7% and 56.2% on the layout of top sign-off 7; the runs
+record *Power: region gates and windows* follows the four changes.
 
 SRAM enables
 ------------
@@ -150,15 +150,15 @@ cycles after a walker's last port event and 160 cycles after ``walk_enable`` cha
    :widths: 30 20 20 15 15
 
    idle, all 19, "4,000", 0, PASS
-   "one walker, walker 1 idle", 4, "2,416", 0, PASS
-   "one walker, walker 2 idle", 4, "2,415", 0, PASS
-   "one walker, walker 3 idle", 4, "2,414", 0, PASS
+   "one walker, walker 1 idle", 4, "2,270", 0, PASS
+   "one walker, walker 2 idle", 4, "2,271", 0, PASS
+   "one walker, walker 3 idle", 4, "2,271", 0, PASS
 
 The one-walker run also gives the busy walker's step rate from the dump. Every step, an LF step or the last one at a
 marked row, reads its bucket once, so we count the reads of the walker's first data SRAM. Walker 0 reads 1,000 times per
-1,000 cycles against the testbench counters' 999, and no other walker reads more than 38 times. The check fails when the
+1,000 cycles against the testbench counters' 999, and no other walker reads more than 33 times. The check fails when the
 two rates differ by more than 2% or another walker exceeds a tenth of the busy walker's rate. Walker 0's context
-register file is read 962 times per 1,000 cycles.
+register file is read 967 times per 1,000 cycles.
 
 The specification defines full load as every walker SRAM accessed in every cycle. The full-load window comes close. The
 share of edges on which each walker SRAM is enabled is:
@@ -201,28 +201,30 @@ itself (a negative figure where a macro view's own power exceeds its analysis fi
 total power below the real one, and the script prints the real total as ``INFO  full load``. A static analysis is linear
 in its currents, so the map fails when the worst drop at 1.25x is not 1.25 times the worst drop at 1x within 2%.
 
-``make measure-ir``, sign-off 7 build, worst static drop with its share of the 0.7 V supply:
+``make measure-ir`` on the final layouts of release 1.0, worst static drop with its share of the 0.7 V supply:
 
 .. csv-table::
    :header: level, rail, power at 1x, drop at 1x, drop at 1.25x, limit at 1.25x, verdict
    :widths: 16 10 16 16 16 14 12
 
-   walker, VDD, 11.60 mW, 1.91 mV (0.27%), 2.39 mV (0.34%), 0.8%, PASS
-   walker, VSS, 11.60 mW, 1.63 mV (0.23%), 2.04 mV (0.29%), 0.8%, PASS
-   top, VDD, 55.92 mW, 3.25 mV (0.46%), 4.06 mV (0.58%), 1.6%, PASS
-   top, VSS, 55.92 mW, 4.49 mV (0.64%), 5.62 mV (0.80%), 1.6%, PASS
-   both, VDD, , 5.16 mV (0.74%), 6.45 mV (0.92%), 3%, PASS
-   both, VSS, , 6.12 mV (0.87%), 7.66 mV (1.09%), 3%, PASS
+   walker, VDD, 11.37 mW, 1.31 mV (0.19%), 1.63 mV (0.23%), 0.8%, PASS
+   walker, VSS, 11.37 mW, 2.47 mV (0.35%), 3.09 mV (0.44%), 0.8%, PASS
+   top, VDD, 53.19 mW, 2.93 mV (0.42%), 3.67 mV (0.52%), 1.6%, PASS
+   top, VSS, 53.19 mW, 3.59 mV (0.51%), 4.49 mV (0.64%), 1.6%, PASS
+   both, VDD, , 4.24 mV (0.61%), 5.30 mV (0.76%), 3%, PASS
+   both, VSS, , 6.06 mV (0.87%), 7.58 mV (1.08%), 3%, PASS
 
-The top's power at 1x is its own cells (4.71 mW), its three macros (4.8 mW) and the four walkers at 11.60 mW each. The
-worst points lie on standard-cell rails. In the walker this is the clock buffer beside the context register file
-(``clkbuf_u_context_u_macro`` at 51.4, 52.1 um), at the top the band near its west end (a clock gate at 39.2, 25.7 um for
-VDD, a core clock buffer at 44.9, 40.5 um for VSS). Both levels pass on each rail, and both added stay well within 3%.
+The top's power at 1x is its own cells (2.93 mW), its three macros (4.8 mW) and the four walkers at 11.37 mW each. The
+walker's worst VDD point lies at (100.2, 108.8) um near its north edge and its worst VSS point at (56.4, 52.4) um beside
+the context register file. The top's worst points lie in the band near its west end, at (38.8, 34.3) um for VDD and
+(45.1, 21.1) um for VSS. Both levels pass on each rail, and both added stay well within 3%. The sign-off command's own
+static analysis, with its ideal supplies at the walker's M6 pins and at the top's bumps, gives 0.66% for the walker and
+1.10% for the top at 1x (runs record *Release 1.0*).
 
 Each map shows one rail of one level at 1.25x, binned on a grid of 160 columns, from blue (no drop) through green and
 yellow to red at the level's limit, with white above it. The maps stand in ``build/measure/ir/LEVEL-RAIL.png``, and
-``make ir-pictures`` copies them to ``runs/ir-LEVEL-RAIL.png`` for the records. These copies are generated files and are
-made again from the final layout.
+``make ir-pictures`` copies them to ``runs/ir-LEVEL-RAIL.png`` for the records. These copies are generated files. The
+four in runs/ are those of release 1.0.
 
 Clock trees
 -----------
@@ -235,25 +237,27 @@ its first wire stage includes the delay of the driving cell that the constraints
 grouped by the nearest clock gate ahead of it, and the log lists every group (``GROUP`` lines) and the stages to the
 latest sink (``STAGE`` lines).
 
-Sign-off 7 build, register and macro sinks, in ps:
+Release 1.0, register and macro sinks, in ps:
 
 .. csv-table::
    :header: level, corner, clock, sinks, min, mean, max, skew, widest gate group skew
    :widths: 12 8 10 10 10 10 10 10 20
 
-   walker, SS, core_clk, "5,074", 295.9, 315.6, 348.0, 52.1, 36.1 (root gate)
-   walker, SS, ring_clk, 178, 190.2, 206.5, 212.3, 22.1, 0.4
-   walker, TT, core_clk, "5,074", 207.1, 218.9, 242.8, 35.7, 26.4 (root gate)
-   walker, TT, ring_clk, 178, 138.0, 147.2, 151.2, 13.2, 0.4
-   top, SS, core_clk, "6,610", 679.0, 688.4, 726.3, 47.3, 32.9
-   top, SS, ring_clk, 282, 532.0, 546.1, 553.8, 21.8, 4.4
-   top, TT, core_clk, "6,610", 484.9, 494.0, 523.0, 38.1, 25.1
-   top, TT, ring_clk, 282, 382.5, 392.7, 399.2, 16.7, 4.0
+   walker, SS, core_clk, "5,065", 321.3, 341.9, 365.0, 43.7, 30.0 (root gate)
+   walker, SS, ring_clk, 178, 181.7, 190.2, 193.9, 12.2, 0.6
+   walker, TT, core_clk, "5,065", 222.0, 236.3, 253.4, 31.4, 22.2 (root gate)
+   walker, TT, ring_clk, 178, 129.0, 132.8, 136.0, 7.1, 0.6
+   top, SS, core_clk, "6,629", 715.4, 738.2, 793.3, 77.9, 41.4 (reorder half 0)
+   top, SS, ring_clk, 282, 496.5, 504.9, 512.0, 15.5, 0.4
+   top, TT, core_clk, "6,629", 514.1, 526.5, 569.1, 55.0, 27.9 (reorder half 0)
+   top, TT, ring_clk, 282, 360.5, 364.8, 371.1, 10.7, 0.5
 
-In both levels the latest core clock sink is a register file's clock pin (the top's ``u_rob0.u_macro/rclk``, 726.3 ps at
-SS: 575.2 ps in 15 buffers, 31.5 ps in one gate and 119.6 ps of wire). At the top the walkers' clock pins are reached
-early (core clock 353.1 to 365.0 ps at SS), so that a walker's own insertion delay of about 316 ps lands its registers
-near the top's own.
+In both levels the latest core clock sink is a register file's clock pin (the top's ``u_rob0.u_macro/rclk``, 793.3 ps at
+SS: 650.2 ps in buffers, 35.1 ps in one gate and 108.0 ps of wire; the walker's ``u_context.u_macro/rclk``, 365.0 ps).
+The registers alone spread over 62.3 ps at the top at SS, and the three register files land up to 15.6 ps after the
+latest register. At the top the walkers' clock pins are reached early (core clock 397.7 to 410.5 ps at SS), so that a
+walker's own insertion delay of about 342 ps lands its registers near the top's own. Sign-off's clock check judges the
+skew among the registers at each port, which is 40.4 ps at the top and 17.0 ps in the walker at SS, against 62.5 ps.
 
 Running the measurements
 ------------------------

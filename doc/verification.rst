@@ -78,8 +78,18 @@ negatives caught.
 
 ``make scan-shift`` shifts a random stream through every chain of the stitched netlists, 16 of the walker and 80 of the
 top, and traces each chain against the stitching report. Its first run found no chain shifting (DR-26). After the
-fix all 96 chains shift clean on the netlists of walker sign-off 6 and top sign-off 7, and both negative cases are
-caught (100 cases).
+fix all 96 chains shift clean on the netlists of walker sign-off 6 and top sign-off 7, and again on those of release 1.0,
+and both negative cases are caught (100 cases).
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In the
+release run the top's bench runs catch 29 of 30 and 18 of 20, the walker's 28 of 30 and 20 of 20, against bars of 26 and
+14. Run short serves its case with marker ranks raised by 0x7_C000_0000 and ``SAMPLE_BASE`` as much lower, so that every
+sample address depends on bits 30 to 34 of the index and the add modulo 2\ :sup:`33`, which caught the mutant of the
+sample unit's issue entry bit 30 that had survived. The five survivors left change nothing at the ports under any legal
+use, as tb/README.rst explains case by case, and are listed as open in the README.
 
 Open points
 -----------
@@ -89,4 +99,5 @@ Open points
   gives is seen only through the latency and counts at the ports.
 - A response that arrives after its channel's response window has closed while an entry of that walker waits for a
   request credit (DR-32) is not run, since it breaks the fabric's response rule.
+- The five surviving mutants of the release run are reasoned, not shown, to be invisible at the ports.
 - No scan capture pattern is run, so the capture behaviour of the gates on ``scan_en`` (DR-33) is not exercised.

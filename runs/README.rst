@@ -26,7 +26,8 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 `walker sign-off 7`_  GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
 `top sign-off 8`_     GDS    +20.8 ps   0         +7.1 ps   0         0           7,143 um2  FAIL
 `top sign-off 9`_     GDS    +53.5 ps   0         +9.3 ps   0         0           6,995 um2  PASS
-`release runs`_       GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
+`release 1.0`_ walker  GDS    +81.7 ps   0         +10.2 ps  0         0           4,149 um2  PASS
+`release 1.0`_ top     GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
 ====================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -45,7 +46,7 @@ record                stage  WNS        TNS       hold      overflow  DRC       
 .. _walker sign-off 7: 2026-12-23-walker-signoff-7.rst
 .. _top sign-off 8: 2026-12-23-top-signoff-8.rst
 .. _top sign-off 9: 2026-12-23-top-signoff-9.rst
-.. _release runs: 2026-12-23-release.rst
+.. _release 1.0: 2026-12-23-release.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -62,4 +63,8 @@ free tracks. ``signoff.csv`` holds the figures of the last whole runs made with 
 from ``flow/walker/picture.py``), ``2026-12-23-top-layout-8.png`` the top of sign-off 8 and ``2026-12-23-top-layout-9.png`` that of sign-off 9. The outline trials row gives the
 chosen outline's global-route (GR) slack; overflow there counts gcell edges over the real capacity. In the top's sign-off 8
 row one gcell edge near the south pins stood at 103% of its free tracks at global route, and detailed routing ended clean.
-The release runs row gives the walker's release run; its layout is that of walker sign-off 7.
+The two release 1.0 rows give the clean ``make signoff`` run of commit 2a928ca, whose release runs passed as well;
+``2026-12-23-walker-layout-release.png`` and ``2026-12-23-top-layout-release.png`` show its layouts, and
+``ir-LEVEL-RAIL.png`` its drop maps at 1.25 times full load (``make ir-pictures``, from ``scripts/ir_map.py`` through
+``make measure-ir``). In the top's release row 46 tracks on 43 gcell edges stood over the router's adjusted capacity at the
+final global route, none short of real tracks.
