@@ -592,6 +592,10 @@ Walker nodes (nodes 1 to 4)
      - ``DOLLAR_ROW_HI``
      - rw
      - row of ``$`` [34:32] in bits [2:0]
+   * - 0x0B
+     - ``MISS_LIMIT``
+     - rw
+     - most miss entries live at once in [4:0], 0 or 24 and above for all 24 (release 1.1 and later)
    * - 0x0F
      - ``SNAPSHOT``
      - wo
@@ -636,6 +640,16 @@ Walker nodes (nodes 1 to 4)
 Every rw register is 0 after a ring reset. The configuration registers are usually written by broadcast, so all four walkers
 get the same ``INDEX_BASE`` and ``DOLLAR_ROW``.
 
+``MISS_LIMIT`` exists from release 1.1 on. It bounds a walker's memory traffic when an HBM stack is shared or during
+bring-up, and is written to each walker by a node-addressed write where the walkers need different limits. A value from 1
+to 23 is the most miss entries that may be live at once, counting pending and filled entries. A value of 0, or of 24 to 31,
+leaves all 24 entries usable, as in release 1.0. Release 1.0 replies 0 to a read of 0x0B and ignores a write to it, which
+reads as no limit. Only bits [4:0] are stored, so a write of 0x21 sets a limit of 1 and a write of 0x20 sets none.
+
+Because a walker's requests outstanding on ``mem_w<k>_req`` never exceed its pending entries, requests sent minus responses
+received on that channel never exceed its limit (24 for a limit of 0 or of 24 to 31). The count restarts at 0 when the quiet
+window after a core reset release ends. Responses that arrive in the window are not counted, and no request leaves in it.
+
 Counter 0x11 counts LF steps only. The last pass of a walk, which reads its bucket and gives the sample index or the
 error, is counted in 0x18 instead. The throughput figure of the full-load run, steps per 1,000 cycles, is the sum of
 0x11 and 0x18 over the four walkers, so it counts every pass through the pipeline that reads an index bucket, as the
@@ -649,8 +663,10 @@ are static while bit 5 is 1, so software writes ``SNAPSHOT``, waits for bit 5 an
 Configuration
 ~~~~~~~~~~~~~
 
-``TEXT_LENGTH``, ``SAMPLE_BASE``, ``INDEX_BASE`` and ``DOLLAR_ROW`` are written only while ``CONTROL`` bit 0 is 0. They take
-effect at the next change from OFF to RUN, when the top and each walker copy them into shadow registers. Walks in flight
+``TEXT_LENGTH``, ``SAMPLE_BASE``, ``INDEX_BASE``, ``DOLLAR_ROW`` and ``MISS_LIMIT`` are written only while ``CONTROL`` bit 0 is 0. They take
+effect at the next change from OFF to RUN, when the top and each walker copy them into shadow registers. A write has reached
+its node once its reply, or for a broadcast the frame itself, has left ``ring_out``, and software sets ``CONTROL`` bit 0 only
+after that, because a walker node sees a frame several ring cycles after the top node does. Walks in flight
 always finish with the values they started with. A configuration register that changes while ``CONTROL`` bit 0 is 1 may be
 copied in the middle of its change, so the result of such a write is not defined.
 
@@ -794,6 +810,12 @@ Miss entries and fills
      - back to ready, no park, not counted toward the pin
    * - miss on a line with no live entry while every entry is live
      - back to ready, tried again later
+   * - miss on a line with no live entry while the live entries number ``MISS_LIMIT`` (1 to 23, release 1.1)
+     - back to ready, tried again later, exactly as when every entry is live. A miss that parks on a pending entry of its
+       line is not limited
+   * - a miss in the cycle in which an entry is freed, with the live entries at ``MISS_LIMIT`` (release 1.1)
+     - the miss sees the count before the free, goes back to ready and may allocate on its next try. The limit is compared
+       with a registered count, so a free is seen one cycle later
    * - a fill and a tag or data read of its line in one cycle
      - cannot happen. W0 is empty in the cycle before the fill cycle, so W1 is empty in the fill cycle. A read in a later cycle
        sees the new line, a read in an earlier cycle the old one

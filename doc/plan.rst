@@ -159,7 +159,7 @@ two-flop synchronizer.
 
 Intervals queued before the fall are expanded with the old configuration. Intervals written after it stay queued until the
 next RUN. A rise of the enable during DRAIN does not shorten the drain, and OFF lasts at least one cycle, so every walker
-sees ``walk_enable`` fall and rise again. At each rise a walker loads its shadow ``INDEX_BASE`` and ``DOLLAR_ROW``, sweeps
+sees ``walk_enable`` fall and rise again. At each rise a walker loads its shadow ``INDEX_BASE``, ``DOLLAR_ROW`` and, from release 1.1, ``MISS_LIMIT``, sweeps
 its 64 tag lines invalid, one per cycle, and then returns its initial walk credits. While ``walk_enable`` is low the
 dispatcher's walk-credit counters are held at 0, so no row can reach a walker that still holds the old index.
 
@@ -217,8 +217,16 @@ also pins the line against any other fill. A walk that misses in W3 takes exactl
 - A pending entry for its line, whatever that entry's bucket. It parks on the entry and records the entry number in its slot.
 - A filled entry for its line. It goes back to ready and tries again later, and it neither parks nor counts toward the pin.
 
+From release 1.1 the walker's ``MISS_LIMIT`` register bounds the live entries. The miss unit keeps a registered count of
+entries that are not free. The count takes each allocation one cycle late from a flop, so the lookup result feeds only that
+flop, and the flop is added back before the compare with the shadow copy of the limit. The compare thus works on registers
+alone, and the allocate decision gains one gate. A miss with no live entry for its line
+and the count at the limit takes the second path above, as if no entry were free. Merges are not limited. The count is
+cleared with the entries at a core reset, and the shadow is loaded with the other configuration at each rise of
+``walk_enable``.
+
 An allocated entry's request leaves on the memory channel when the walker holds a request credit. The walker never has more
-requests outstanding than entries.
+requests outstanding than entries, nor, from release 1.1, more than its limit.
 
 A fill arrives with its entry number and passes through two registers at the walker edge. The scheduler leaves W0 empty in
 each cycle in which the first register holds a fill, so W1 is empty in the next cycle and the second register always finds
@@ -663,7 +671,8 @@ A credit loop of L cycles sustains one transfer per cycle when it has at least L
 Miss throughput
 ~~~~~~~~~~~~~~~
 
-A walker with E miss entries and a memory round trip of R cycles sustains E / R misses per cycle. With 24 entries and a round
+A walker with E miss entries and a memory round trip of R cycles sustains E / R misses per cycle. From release 1.1, E is the
+walker's ``MISS_LIMIT`` where that is 1 to 23. With 24 entries and a round
 trip of 200 cycles that is 0.12 misses per cycle, so a walker that misses more often than one step in eight is bound by
 memory. Full load is defined with every walk hitting, so this bound does not limit the full-load figure.
 

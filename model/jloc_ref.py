@@ -223,6 +223,66 @@ def check_index(index, plant=False):
     return faults
 
 
+# walker node registers: address, name, stored bits
+MISS_ENTRIES = 24
+WALKER_CONFIG = {
+    0x08: ("INDEX_BASE", (1 << 30) - 1),
+    0x09: ("DOLLAR_ROW_LO", (1 << 32) - 1),
+    0x0A: ("DOLLAR_ROW_HI", 0x7),
+    0x0B: ("MISS_LIMIT", 0x1F),
+}
+
+
+class WalkerConfig:
+    """Ring registers of a walker node and the shadow copies that a run uses (release 1.1)."""
+
+    def __init__(self):
+        self.ring_reset()
+        self.shadow = dict(self.registers)
+
+    def ring_reset(self):
+        self.registers = {address: 0 for address in WALKER_CONFIG}
+
+    def write(self, address, data):
+        if address in WALKER_CONFIG:
+            self.registers[address] = data & WALKER_CONFIG[address][1]
+
+    def read(self, address):
+        return self.registers.get(address, 0)
+
+    def start(self):
+        """The change from OFF to RUN."""
+        self.shadow = dict(self.registers)
+
+    def live_entry_limit(self):
+        limit = self.shadow[0x0B]
+        return limit if 1 <= limit < MISS_ENTRIES else MISS_ENTRIES
+
+
+def check_config():
+    faults = []
+    config = WalkerConfig()
+    config.write(0x0B, 0xFFFFFFFF)
+    if config.read(0x0B) != 0x1F:
+        faults.append("MISS_LIMIT keeps bits above [4:0]")
+    for value, entries in [(0, 24), (1, 1), (23, 23), (24, 24), (31, 24), (0x21, 1), (0x20, 24)]:
+        config.write(0x0B, value)
+        if config.live_entry_limit() == entries and value not in (0, 24, 31, 0x20):
+            faults.append(f"limit {value:#x} took effect before the run started")
+        config.start()
+        if config.live_entry_limit() != entries:
+            faults.append(f"limit {value:#x} gives {config.live_entry_limit()} entries, not {entries}")
+    config.write(0x0B, 5)
+    config.start()
+    config.ring_reset()
+    if config.read(0x0B) != 0 or config.live_entry_limit() != 5:
+        faults.append("a ring reset must clear the register and leave the running shadow")
+    config.start()
+    if config.live_entry_limit() != MISS_ENTRIES:
+        faults.append("the run after a ring reset must have no limit")
+    return faults
+
+
 def self_test(texts, seed, plant):
     rng = random.Random(seed)
     faults = 0
@@ -250,6 +310,10 @@ def self_test(texts, seed, plant):
         if error != (128 <= chain.sa[row] < 160) or (error and steps != MAX_STEPS):
             print(f"chain row {row}: error {error} steps {steps}")
             faults += 1
+
+    for line in check_config():
+        print(f"configuration: {line}")
+        faults += 1
 
     print(f"{texts} texts, {faults} faults")
     return faults == 0
