@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=${BENCH_DIR:-build/bench}
+out=$(realpath -m "${BENCH_DIR:-build/bench}")
 period_ns=1.25
 runs=(
   "+test=workload"
@@ -18,7 +18,17 @@ runs=(
   "+test=mbist +mbist_fault=u_walker2.u_data1"
   "+test=mbist +mbist_fault=u_rob0"
 )
+# BENCH_SRC holds a patched copy of rtl/, macros/, tb/ and tests/, and BENCH_EXTRA_RUNS
+# adds runs separated by ';'
+if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
+  IFS=';' read -r -a extra <<< "$BENCH_EXTRA_RUNS"
+  runs+=("${extra[@]}")
+fi
+if [ -n "${BENCH_ONLY_RUNS:-}" ]; then
+  IFS=';' read -r -a runs <<< "$BENCH_ONLY_RUNS"
+fi
 mkdir -p "$out/logs"
+cd "${BENCH_SRC:-.}"
 
 # The kit's clock-gate model times its inputs through specify blocks, which neither simulator
 # runs here, so both take this functional one.
