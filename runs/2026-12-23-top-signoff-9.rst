@@ -65,4 +65,10 @@ cut at 63% of its usable tracks, one gcell edge near the south pins at 101% of i
 taps, macros and walkers; channels 11.976 um.
 
 Four mutants survive (two of all, two of the control set), the same as in top sign-off 8, and no better test has been
-written for them yet (README, open items). The project's own checks on this layout follow in OWN_CHECKS.
+written for them yet (README, open items). ``make own-checks`` then ran on this layout and walker sign-off 7's in the same checkout (commit 654990a records it):
+scan shift, four-state and netlist MBIST passed; idle power was 9.1% and one walker busy 45.7% of full load's (row *final
+layouts* of the runs record *Power: region gates and windows*), gated flops 97.7%, SLVT 0%, utilization 52.8% and channels
+11.976 um, with no enable on an idle macro. The one-walker share missed its 45% target on this layout and stood in
+signoff/pending until release 1.0. The floorplan checks and flat timing of that run were not written into a record, and
+the later clean rebuild of commit 654990a stopped its own checks before they ended, because release 1.0 replaced the
+design.
