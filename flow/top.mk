@@ -117,10 +117,17 @@ top-bump-sources: $(TOP)/bump_sources.toml
 check-bump-sources: $(TOP)/bump_sources.toml
 	$(PYTHON) scripts/check_bump_sources.py $< signoff/jloc_top.toml
 
-# picture of the final layout
-$(TOP)/jloc_top.png: $(TOP)/jloc_top.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_WALKER_LEF)" DEF_FILE=$< IMAGE_FILE=$@ \
-		$(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+# picture of the final layout: cells by unit, macros, walker blocks and pin groups
+# The release's top is drawn by default. Another top layout is drawn by setting
+# TOP_PICTURE_DEF and TOP_PICTURE_WALKER_LEF to its DEF and walker LEF, and
+# TOP_PICTURE to the picture's path.
+TOP_PICTURE_DEF ?= $(TOP)/jloc_top.def
+TOP_PICTURE_WALKER_LEF ?= $(TOP_WALKER_LEF)
+TOP_PICTURE ?= $(TOP)/jloc_top.png
+$(TOP_PICTURE): $(TOP_PICTURE_DEF) $(TOP_PICTURE_WALKER_LEF) flow/top/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd defname=$(TOP_PICTURE_DEF) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_PICTURE_WALKER_LEF)" \
+	  -rd png=$@ -r flow/top/picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 .PHONY: top-walker top-synth top-floorplan top-place top-cts top-groute top-route top-eco top-final top-gds top-picture
 top-walker: $(TOP_WALKER_FILES)
@@ -133,7 +140,7 @@ top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/6_eco.odb
 top-final: $(TOP)/jloc_top.def
 top-gds: $(TOP)/jloc_top.gds
-top-picture: $(TOP)/jloc_top.png
+top-picture: $(TOP_PICTURE)
 
 # early sign-off of the top: constraints in every mode and corner, on the
 # synthesized netlist, which a clean build reaches in a few minutes
