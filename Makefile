@@ -66,3 +66,4 @@ include flow/top.mk
 include flow/checks.mk
 include flow/measure.mk
 include flow/handoff.mk
+include flow/eco1.mk

@@ -35,7 +35,8 @@ MEASURE_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_R
 MEASURE_RC = $(PLATFORM_DIR)/setRC.tcl
 
 # sources from the design descriptions
-design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/jloc_top.json'))$(1)))")
+MEASURE_DESIGN ?= designs/jloc_top.json
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(MEASURE_DESIGN)'))$(1)))")
 MEASURE_RTL = $(call design_files,['files'])
 MEASURE_BENCH = $(call design_files,['bench']['files'])
 MEASURE_MACRO_MODELS = $(filter macros/%,$(MEASURE_BENCH))
