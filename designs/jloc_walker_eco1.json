@@ -94,8 +94,7 @@
       "+test=switch",
       "+test=mbist +mbist_fault=u_walker2.u_data1",
       "+test=mbist +mbist_fault=u_rob0",
-      "+test=miss_limit",
-      "+test=miss_limit_resets"
+      "+test=miss_limit"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_walker0"

@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 1878932..7faf877 100644
+index 1878932..f9d78c4 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -195,6 +195,57 @@ The sign-off runs are ``+test=workload``, ``+test=idle``, ``+test=one_walker``,
@@ -33,7 +33,7 @@ index 1878932..7faf877 100644
 +                   their limits, a broadcast of 0x49 must read 9 in every walker, and node 0
 +                   must read 0 at 0x0B. The next RUN has limits 23, 31, 1 and 2, and the held
 +                   fill and the workload run again.
-+miss_limit_resets  A broadcast limit of 5, which every walker must reach. Then limits 2, 23, 1
++miss_limit_resets  Also the second part of run miss_limit, since sign-off takes at most 12 runs. A broadcast limit of 5, which every walker must reach. Then limits 2, 23, 1
 +                   and 5 and a core reset alone 600 cycles into the workload. The limits must
 +                   read the same during and after the reset, the engine runs again because
 +                   ``CONTROL`` is still 1, and the held fill and the workload must meet them.
@@ -61,7 +61,7 @@ index 1878932..7faf877 100644
  -----------------------------
  
 diff --git a/tb/jloc_tb.sv b/tb/jloc_tb.sv
-index 9a00e0a..c2208bf 100644
+index 9a00e0a..e875f0b 100644
 --- a/tb/jloc_tb.sv
 +++ b/tb/jloc_tb.sv
 @@ -2010,6 +2010,351 @@ module jloc_tb;
@@ -424,11 +424,14 @@ index 9a00e0a..c2208bf 100644
        "misses": needed = 5'b00011;
        "short": needed = 5'b10000;
        "errors": needed = 5'b00101;
-@@ -2095,6 +2441,8 @@ module jloc_tb;
+@@ -2095,6 +2441,11 @@ module jloc_tb;
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "switch": run_switch();
-+      "miss_limit": run_miss_limit();
++      "miss_limit": begin
++        run_miss_limit();
++        run_miss_limit_resets();
++      end
 +      "miss_limit_resets": run_miss_limit_resets();
        "mbist": run_mbist();
        default: fail({"no run named ", test_name});
