@@ -7,8 +7,9 @@ the specification, DR-25 to DR-28 from the first synthesis, scan insertion and b
 as built, DR-30 to DR-36 from a review of the region clock gates (*Specification*, section Clock gating and power) made before
 their RTL by a reviewer who had no part in them, given the change and the specification, and DR-37 to DR-39 from a
 second such review of the event-driven reorder and sample region and the gates on request and sample catch registers,
-and DR-40 to DR-43 from a third such review of the walker's root gate shutting at the edge on which the last walk leaves
-W5. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
+DR-40 to DR-43 from a third such review of the walker's root gate shutting at the edge on which the last walk leaves
+W5, and DR-44 to DR-50 from a review of release 1.1's miss limit and its ECO plan, made before the patch by a reviewer who
+had no part in either. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
 their outcome.
 
 Bench runs are named by their ``+test=`` argument, and each of the eleven sign-off runs passes in both simulators that the
@@ -370,3 +371,59 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - None needed, since sign-off's setup check passes on the new layout.
      - Release 1.0: walker setup +81.7 ps and top setup +32.7 ps at SS, SIGNOFF PASS at both levels (runs record
        *Release 1.0*).
+   * - DR-44
+     - The plan put the shadow ``miss_limit_q`` on the gated core clock, but the walker's control logic runs on the free
+       clock. At an OFF-to-RUN change after a drain the root gate is shut in the ``enable_rise`` cycle, so a gated shadow
+       would keep the previous run's limit in every run after the first.
+     - serious, wrong limit from the second run on
+     - The shadow sits in the control logic beside ``index_base_q`` on the free clock, loaded at ``enable_rise``, and the
+       ECO clocks it as synthesis does, behind the gate whose enable is proved equal to its own.
+     - Bench run ``miss_limit`` changes the limits between two runs and checks that the second run's limits hold and are
+       reached. Equivalence of the ECO netlist with the patched RTL's synthesis (sign-off ``equiv``).
+   * - DR-45
+     - Copying only the changed registers' data cones leaves out the clock gates that synthesis infers. ``bucket_q`` and
+       ``parked_q`` keep their release 1.0 gate enables, without the limit term, so a refused miss overwrites the free
+       entry's bucket, and a new register behind a neighbour's gate would load on that neighbour's address.
+     - serious, equivalence fails and wrong register loads
+     - The patch matches each gate of the new synthesis to the released gate that clocks the same registers, and copies its
+       enable cone too. A new register is clocked behind a released gate only where that gate's enable is proved equal to
+       the one synthesis gave it.
+     - Equivalence of the ECO netlist with the patched RTL's synthesis (sign-off ``equiv``, every register's next state).
+   * - DR-46
+     - Cones copied back to the registers rebuild the W3 lookup's compares a second time while the old copy stays in use,
+       which doubles the load on ``bucket_q`` and lengthens the allocate path.
+     - minor, timing and size
+     - A copied cone stops at every net of the routed design that is proved equal to one of the new netlist, by simulation
+       over every value of their common inputs where those are 16 or fewer. Other nets are copied. Matching by random
+       simulation alone was tried first and matched nets that differ in one pattern of 4,096, which equivalence caught.
+     - ECO figures in the runs record *Release 1.1 ECO*: cells added and swept, WNS and hold before and after.
+   * - DR-47
+     - Requests sent minus responses received is not defined across a core reset, because the fabric may drop or answer a
+       request in the quiet window.
+     - minor, specification
+     - *Interface*, section Walker nodes: the count restarts at 0 when the quiet window after a core reset ends, and
+       responses in the window are not counted.
+     - Bench run ``miss_limit`` counts each channel that way, with a core reset alone in mid-traffic.
+   * - DR-48
+     - A node-addressed configuration write followed at once by the ``CONTROL`` write reaches walker 3 after
+       ``walk_enable`` has risen, so that walker copies its old limit. The hazard is as old as ``INDEX_BASE``, but per-walker
+       limits make such writes usual.
+     - minor, specification
+     - *Interface*, section Configuration: software sets ``CONTROL`` bit 0 only after the last configuration write's reply,
+       or for a broadcast the frame itself, has left ``ring_out``.
+     - The bench's ring writes wait for each reply.
+   * - DR-49
+     - A new ring flop stitched between a synchronizer's two stages breaks the crossing rule, and the scan shift run skips
+       its length check where no stitching report lies beside the netlist.
+     - minor, test
+     - New flops go after a register whose chain successor is no synchronizer stage, and the ECO writes its own stitching
+       report, the release's lengths plus the flops that each chain took.
+     - ``make scan-shift`` on the ECO walker netlist against that report; sign-off ``crossings``.
+   * - DR-50
+     - The ECO's sign-off needs a crossing entry for ``miss_limit``, frozen exceptions for swept cells, tests of the values
+       24 to 31 and of writes above bit 4, and netlist MBIST and four-state runs on the ECO netlist. A mutant of ``>=`` to
+       ``==`` in the limit compare cannot be seen, because the count never passes the limit.
+     - minor, configuration and tests
+     - signoff/jloc_walker_eco1.toml lists the crossing and the swept and moved cells. The bench writes limits above 23
+       and with high bits set. Own checks run on the ECO netlists.
+     - Sign-off of both ECO configurations; own checks of release 1.1 (runs record *Release 1.1 ECO*).
