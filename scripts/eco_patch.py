@@ -559,8 +559,9 @@ def main():
                     raise SystemExit(f"{name}: no routed gate on the clock {upstream}")
                 gate_name = fresh("clock_gate")
                 output = fresh("gclk")
+                # The released gates take the test enable on SE, which synthesis left tied off.
                 pins = {"CLK": routed.cells[peers[0]][1]["CLK"], "ENA": resolve(gate_pins["ENA"]),
-                        "SE": resolve(gate_pins["SE"]), "GCLK": output}
+                        "SE": routed.cells[peers[0]][1]["SE"], "GCLK": output}
                 add_cell(gate_master, gate_name, pins, [pins["ENA"], peers[0]])
                 new_gates[source[1]] = (gate_name, output, peers[0])
             gate_name, output, peer = new_gates[source[1]]

@@ -159,43 +159,43 @@ start = "build/jloc_walker/jloc_walker.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
 # swept and moved cells, written by scripts/eco_frozen_except.py from the ECO's reports
-  "_20784_", "_20796_", "_20843_", "_20853_", "_20856_", "_20857_", "_20858_", "_20860_",
-  "_22266_", "_23342_", "_23683_", "_23684_", "_23685_", "_23687_", "_23688_", "_23695_",
-  "_23696_", "_23697_", "_23705_", "_23715_", "_23716_", "_23717_", "_23718_", "_23719_",
-  "_23734_", "_23735_", "_23736_", "_23737_", "_23738_", "_23739_", "_23740_", "_23745_",
-  "_23746_", "_23747_", "_23749_", "_23750_", "_23759_", "_23760_", "_23761_", "_23763_",
-  "_23764_", "_23765_", "_23766_", "_23767_", "_23768_", "_23769_", "_23770_", "_23782_",
-  "_23783_", "_23784_", "_23785_", "_23786_", "_23787_", "_23789_", "_23790_", "_23798_",
-  "_23799_", "_23800_", "_23801_", "_23802_", "_23808_", "_23809_", "_23810_", "_23811_",
-  "_23812_", "_23818_", "_23819_", "_23820_", "_23821_", "_23822_", "_23823_", "_23829_",
-  "_23830_", "_23831_", "_23832_", "_23836_", "_23837_", "_23838_", "_23839_", "_23840_",
-  "_23846_", "_23847_", "_23848_", "_23849_", "_23850_", "_23855_", "_23856_", "_23857_",
-  "_23858_", "_23859_", "_23862_", "_23863_", "_23864_", "_23865_", "_23866_", "_23867_",
-  "_23872_", "_23873_", "_23874_", "_23875_", "_23876_", "_23879_", "_23880_", "_23881_",
-  "_23882_", "_23885_", "_23886_", "_23887_", "_23888_", "_23889_", "_23895_", "_23896_",
-  "_23897_", "_23898_", "_23901_", "_23902_", "_23903_", "_23904_", "_23905_", "_23909_",
-  "_23910_", "_23911_", "_23912_", "_23915_", "_23916_", "_23917_", "_23918_", "_23923_",
-  "_23924_", "_23925_", "_23926_", "_23929_", "_23930_", "_23931_", "_23932_", "_23937_",
-  "_23938_", "_23939_", "_23940_", "_23944_", "_23945_", "_23947_", "_23949_", "_23950_",
-  "_23951_", "_23952_", "_24326_", "_26704_", "_26800_", "_26801_", "_26803_", "_26804_",
-  "_26805_", "_26809_", "_26810_", "_26812_", "_26813_", "_26814_", "_26819_", "_26820_",
-  "_26821_", "_26822_", "_26823_", "_26826_", "_26827_", "_26828_", "_26832_", "_26833_",
-  "_26834_", "_26835_", "_26839_", "_26840_", "_26841_", "_26842_", "_26846_", "_26847_",
-  "_26849_", "_26850_", "_26851_", "_26852_", "_26853_", "_26854_", "_26858_", "_26859_",
-  "_26860_", "_26861_", "_26862_", "_26863_", "_26864_", "_26865_", "_26869_", "_26870_",
-  "_26871_", "_26874_", "_26875_", "_26876_", "_26880_", "_26881_", "_26882_", "_26883_",
-  "_26884_", "_26885_", "_26886_", "_26887_", "_26888_", "_26889_", "_26893_", "_26894_",
-  "_26895_", "_26896_", "_26899_", "_26900_", "_26902_", "_26903_", "_26904_", "_26908_",
-  "_26909_", "_26910_", "_26911_", "_26912_", "_26913_", "_26914_", "_26915_", "_26916_",
-  "_26917_", "_26920_", "_26921_", "_26922_", "_26923_", "_26927_", "_26928_", "_26929_",
-  "_26930_", "_26931_", "_26932_", "_26933_", "_26934_", "_26938_", "_26940_", "_26941_",
-  "_26942_", "_26943_", "_26944_", "_26945_", "_26946_", "_26950_", "_26951_", "_26952_",
-  "_26953_", "_26957_", "_26958_", "_26959_", "_26960_", "_26961_", "_26962_", "_26963_",
-  "_26964_", "_26968_", "_26969_", "_26970_", "_26971_", "_26972_", "_26976_", "_26977_",
-  "_26978_", "_26979_", "_26980_", "_26981_", "_26982_", "_26986_", "_26987_", "_26988_",
-  "_26989_", "_26993_", "_26994_", "_26995_", "_26996_", "_27000_", "_27001_", "_27002_",
-  "_27003_", "_27004_", "_27005_", "_27006_", "_27007_", "_27011_", "_27012_", "_27013_",
-  "_27014_", "_27015_", "_27016_", "_27017_", "_27053_", "_27944_", "_28048_", "_28049_",
+  "_20784_", "_20796_", "_20798_", "_20843_", "_20853_", "_20856_", "_20857_", "_20858_",
+  "_20860_", "_22266_", "_23342_", "_23683_", "_23684_", "_23685_", "_23687_", "_23688_",
+  "_23695_", "_23696_", "_23697_", "_23705_", "_23715_", "_23716_", "_23717_", "_23718_",
+  "_23719_", "_23734_", "_23735_", "_23736_", "_23737_", "_23738_", "_23739_", "_23740_",
+  "_23745_", "_23746_", "_23747_", "_23749_", "_23750_", "_23759_", "_23760_", "_23761_",
+  "_23763_", "_23764_", "_23765_", "_23766_", "_23767_", "_23768_", "_23769_", "_23770_",
+  "_23782_", "_23783_", "_23784_", "_23785_", "_23786_", "_23787_", "_23789_", "_23790_",
+  "_23798_", "_23799_", "_23800_", "_23801_", "_23802_", "_23808_", "_23809_", "_23810_",
+  "_23811_", "_23812_", "_23818_", "_23819_", "_23820_", "_23821_", "_23822_", "_23823_",
+  "_23829_", "_23830_", "_23831_", "_23832_", "_23836_", "_23837_", "_23838_", "_23839_",
+  "_23840_", "_23846_", "_23847_", "_23848_", "_23849_", "_23850_", "_23855_", "_23856_",
+  "_23857_", "_23858_", "_23859_", "_23862_", "_23863_", "_23864_", "_23865_", "_23866_",
+  "_23867_", "_23872_", "_23873_", "_23874_", "_23875_", "_23876_", "_23879_", "_23880_",
+  "_23881_", "_23882_", "_23885_", "_23886_", "_23887_", "_23888_", "_23889_", "_23895_",
+  "_23896_", "_23897_", "_23898_", "_23901_", "_23902_", "_23903_", "_23904_", "_23905_",
+  "_23909_", "_23910_", "_23911_", "_23912_", "_23915_", "_23916_", "_23917_", "_23918_",
+  "_23923_", "_23924_", "_23925_", "_23926_", "_23929_", "_23930_", "_23931_", "_23932_",
+  "_23937_", "_23938_", "_23939_", "_23940_", "_23944_", "_23945_", "_23947_", "_23949_",
+  "_23950_", "_23951_", "_23952_", "_24326_", "_26704_", "_26800_", "_26801_", "_26803_",
+  "_26804_", "_26805_", "_26809_", "_26810_", "_26812_", "_26813_", "_26814_", "_26819_",
+  "_26820_", "_26821_", "_26822_", "_26823_", "_26826_", "_26827_", "_26828_", "_26832_",
+  "_26833_", "_26834_", "_26835_", "_26839_", "_26840_", "_26841_", "_26842_", "_26846_",
+  "_26847_", "_26849_", "_26850_", "_26851_", "_26852_", "_26853_", "_26854_", "_26858_",
+  "_26859_", "_26860_", "_26861_", "_26862_", "_26863_", "_26864_", "_26865_", "_26869_",
+  "_26870_", "_26871_", "_26874_", "_26875_", "_26876_", "_26880_", "_26881_", "_26882_",
+  "_26883_", "_26884_", "_26885_", "_26886_", "_26887_", "_26888_", "_26889_", "_26893_",
+  "_26894_", "_26895_", "_26896_", "_26899_", "_26900_", "_26902_", "_26903_", "_26904_",
+  "_26908_", "_26909_", "_26910_", "_26911_", "_26912_", "_26913_", "_26914_", "_26915_",
+  "_26916_", "_26917_", "_26920_", "_26921_", "_26922_", "_26923_", "_26927_", "_26928_",
+  "_26929_", "_26930_", "_26931_", "_26932_", "_26933_", "_26934_", "_26938_", "_26940_",
+  "_26941_", "_26942_", "_26943_", "_26944_", "_26945_", "_26946_", "_26950_", "_26951_",
+  "_26952_", "_26953_", "_26957_", "_26958_", "_26959_", "_26960_", "_26961_", "_26962_",
+  "_26963_", "_26964_", "_26968_", "_26969_", "_26970_", "_26971_", "_26972_", "_26976_",
+  "_26977_", "_26978_", "_26979_", "_26980_", "_26981_", "_26982_", "_26986_", "_26987_",
+  "_26988_", "_26989_", "_26993_", "_26994_", "_26995_", "_26996_", "_27000_", "_27001_",
+  "_27002_", "_27003_", "_27004_", "_27005_", "_27006_", "_27007_", "_27011_", "_27012_",
+  "_27013_", "_27014_", "_27015_", "_27016_", "_27017_", "_27944_", "_28048_", "_28049_",
   "_28050_", "_28051_", "_28055_", "_28056_", "_28057_", "_28058_", "_28060_", "_28061_",
   "_28062_", "_28063_", "_28064_", "_28068_", "_28069_", "_28070_", "_28071_", "_28072_",
   "_28073_", "_28074_", "_28075_", "_28076_", "_28077_", "_28078_", "_28079_", "_28081_",
