@@ -9,7 +9,7 @@ help:
 	@echo "make model-check     reference model self-test and generated cases"
 	@echo "make bench           every testbench run in both simulators"
 	@echo "make ci              what .ci/run runs"
-	@echo "make signoff         both levels from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make signoff         release 1.0 to GDS, the 1.1 ECO, sign-off of all four configurations, own checks of 1.1"
 	@echo "make walker-place    walker through placement (see flow/flow.mk for every stage)"
 	@echo "make top-place       top through placement (see flow/top.mk)"
 
@@ -36,13 +36,16 @@ ci-top-early-box:
 	RESULTS=$(CI_TOP) $(call run_synth,$(CI_TOP)/synth.log)
 	signoff run signoff/jloc_top.toml --early $(CI_TOP)/synth.v -j 4 --out $(BUILD_DIR)/signoff/ci_top_early
 
-# Whole sign-off: each level from its sources to GDS, the sign-off command one level at a time, then the
-# project's own checks. Every step runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off: each level of release 1.0 from its sources to GDS, the release 1.1 ECO on those databases, the
+# sign-off command on all four configurations one at a time, then the project's own checks on the 1.1 layouts.
+# Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) signoff-walker || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-walker-eco1 || status=1; \
+	$(MAKE) signoff-top-eco1 || status=1; \
+	$(MAKE) own-checks-eco1 || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record after a change that moves its figures.
