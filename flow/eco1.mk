@@ -165,3 +165,19 @@ own-checks-eco1:
 	  $(MAKE) $(ECO1_CHECK_ENV) $(ECO1_MEASURE_ENV) $$target || { echo "own check failed: $$target (release 1.1)"; status=1; }; \
 	done; \
 	exit $$status
+
+# layout pictures of release 1.1
+$(ECO1_WALKER)/jloc_walker.png: $(ECO1_WALKER)/jloc_walker.def flow/walker/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -z -rd defname=$< -rd lefs="$(TECH_LEF) $(CELL_LEFS)" \
+	  -rd png=$@ -r flow/walker/picture.py > $(ECO1_WALKER)/picture.log 2>&1 || { tail -20 $(ECO1_WALKER)/picture.log; exit 1; }
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1_WALKER)/jloc_walker.png $(ECO1_TOP_WALKER)/7_final.odb
+	$(MAKE) top-picture TOP_PICTURE_DEF=$(ECO1_TOP)/jloc_top.def TOP_PICTURE_WALKER_LEF=$(ECO1_TOP_WALKER)/jloc_walker.lef \
+	  TOP_PICTURE=$(ECO1_TOP)/jloc_top.png
+
+# hand-off views of release 1.1: the ECO walker, and the release top with the ECO walker's GDS.
+# The top's final database and netlist are the release's, copied beside the merged GDS.
+.PHONY: handoff-eco1
+handoff-eco1: eco1-top-gds eco1-walker-gds
+	cp $(TOP)/7_final.odb $(TOP)/jloc_top.v $(ECO1_TOP)/
+	$(MAKE) handoff WALKER=$(ECO1_WALKER) TOP=$(ECO1_TOP) HANDOFF=$(ECO1)/handoff

@@ -67,3 +67,57 @@ jloc_walker,setup_slack_ns,0.08173
 jloc_walker,synth_cells,20021
 jloc_walker,timed_endpoints,36102
 jloc_walker,wire_length_um,197248
+jloc_walker_eco1,bench_cycles,57410
+jloc_walker_eco1,bench_idle_cycles,4000
+jloc_walker_eco1,bench_idle_end_ns,29467.5
+jloc_walker_eco1,bench_idle_start_ns,24467.5
+jloc_walker_eco1,bench_lf_only_steps_per_kcycle,3590
+jloc_walker_eco1,bench_lf_steps_per_kcycle,3822
+jloc_walker_eco1,bench_miss_limit_broadcast_walker0_max_outstanding,5
+jloc_walker_eco1,bench_miss_limit_broadcast_walker1_max_outstanding,5
+jloc_walker_eco1,bench_miss_limit_broadcast_walker2_max_outstanding,5
+jloc_walker_eco1,bench_miss_limit_broadcast_walker3_max_outstanding,5
+jloc_walker_eco1,bench_miss_limit_changed_walker0_max_outstanding,23
+jloc_walker_eco1,bench_miss_limit_changed_walker1_max_outstanding,24
+jloc_walker_eco1,bench_miss_limit_changed_walker2_max_outstanding,1
+jloc_walker_eco1,bench_miss_limit_changed_walker3_max_outstanding,2
+jloc_walker_eco1,bench_miss_limit_core_reset_walker0_max_outstanding,2
+jloc_walker_eco1,bench_miss_limit_core_reset_walker1_max_outstanding,23
+jloc_walker_eco1,bench_miss_limit_core_reset_walker2_max_outstanding,1
+jloc_walker_eco1,bench_miss_limit_core_reset_walker3_max_outstanding,5
+jloc_walker_eco1,bench_miss_limit_ring_reset_walker0_max_outstanding,24
+jloc_walker_eco1,bench_miss_limit_ring_reset_walker1_max_outstanding,24
+jloc_walker_eco1,bench_miss_limit_ring_reset_walker2_max_outstanding,24
+jloc_walker_eco1,bench_miss_limit_ring_reset_walker3_max_outstanding,24
+jloc_walker_eco1,bench_miss_limit_walker0_max_outstanding,1
+jloc_walker_eco1,bench_miss_limit_walker1_max_outstanding,2
+jloc_walker_eco1,bench_miss_limit_walker2_max_outstanding,23
+jloc_walker_eco1,bench_miss_limit_walker3_max_outstanding,24
+jloc_walker_eco1,bench_one_walker_busy_steps_per_kcycle,999
+jloc_walker_eco1,bench_one_walker_end_ns,10755
+jloc_walker_eco1,bench_one_walker_index,0
+jloc_walker_eco1,bench_one_walker_other_steps_per_kcycle,33
+jloc_walker_eco1,bench_one_walker_rows_per_kcycle,133
+jloc_walker_eco1,bench_one_walker_start_ns,5755
+jloc_walker_eco1,bench_positions_per_kcycle,226
+jloc_walker_eco1,bench_short_positions_per_kcycle,1000
+jloc_walker_eco1,bench_walker0_steps_per_kcycle,958
+jloc_walker_eco1,bench_walker1_steps_per_kcycle,965
+jloc_walker_eco1,bench_walker2_steps_per_kcycle,940
+jloc_walker_eco1,bench_walker3_steps_per_kcycle,958
+jloc_walker_eco1,bench_window_cycles,12000
+jloc_walker_eco1,bench_window_end_ns,57265
+jloc_walker_eco1,bench_window_start_ns,42265
+jloc_walker_eco1,cell_area_um2,4187.9
+jloc_walker_eco1,core_area_um2,14580
+jloc_walker_eco1,die_area_um2,15109.5
+jloc_walker_eco1,excepted_endpoints,654
+jloc_walker_eco1,exceptions,8
+jloc_walker_eco1,hold_slack_ns,0.010214
+jloc_walker_eco1,max_delays_ns,1.25
+jloc_walker_eco1,period_ns,1.25
+jloc_walker_eco1,power_mw,22.6447
+jloc_walker_eco1,setup_slack_ns,0.030127
+jloc_walker_eco1,synth_cells,20187
+jloc_walker_eco1,timed_endpoints,36201
+jloc_walker_eco1,wire_length_um,221060
