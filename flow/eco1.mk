@@ -96,9 +96,16 @@ $(ECO1_TOP_WALKER)/jloc_walker_typical.lib: $(ECO1_TOP_WALKER)/typical.sig
 	$(WALKER_ENV) RESULTS=$(@D) LIBS_TYPICAL="$(call kit_libs,TT) $(MACRO_LIBS)" VIEW_CORNER=typical CORNERS=typical \
 		$(call run_pnr,flow/walker/views.tcl,$(@D)/views_typical.log)
 
-$(ECO1_TOP)/jloc_top.def: $(TOP)/jloc_top.def
+# The release's final database is written out again against the ECO walker's abstract, and the
+# 1.1 sign-off's frozen check compares the result with the release's DEF.
+ECO1_TOP_ENV = $(KIT_ENV) DESIGN=jloc_top RESULTS=$(ECO1_TOP) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP_NETLIST) \
+	WALKER_LEF=$(ECO1_TOP_WALKER)/jloc_walker.lef WALKER_LIB_SLOW=$(ECO1_TOP_WALKER)/jloc_walker_slow.lib \
+	WALKER_LIB_FAST=$(ECO1_TOP_WALKER)/jloc_walker_fast.lib
+$(ECO1_TOP)/export.sig: $(TOP)/7_final.odb $(ECO1_TOP_WALKER)/7_final.odb flow/top/eco1_export.tcl FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@$(call signature,$(filter-out FORCE,$^) $(TOP_COMMON),$(ECO1_TOP_ENV))
+$(ECO1_TOP)/jloc_top.def: $(ECO1_TOP)/export.sig
+	$(ECO1_TOP_ENV) ECO_TOP_START=$(TOP)/7_final.odb $(call run_pnr,flow/top/eco1_export.tcl,$(ECO1_TOP)/7_export.log)
 $(ECO1_TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(ECO1_TOP_WALKER)/jloc_walker.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
@@ -158,7 +165,7 @@ ECO1_MEASURE_ENV = MEASURE=$(ECO1)/measure MEASURE_WALKER=$(ECO1_WALKER) MEASURE
 	MEASURE_DESIGN=designs/jloc_top_eco1.json
 own-checks-eco1:
 	status=0; \
-	for target in eco1-bench-negative check-floorplan-walker check-floorplan check-bump-sources; do \
+	for target in eco1-bench-negative check-eco1-top-unchanged check-floorplan-walker check-floorplan check-bump-sources; do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	for target in four-state scan-shift netlist-mbist measure; do \
@@ -181,3 +188,14 @@ eco1-pictures: $(ECO1_WALKER)/jloc_walker.png $(ECO1_TOP_WALKER)/7_final.odb
 handoff-eco1: eco1-top-gds eco1-walker-gds
 	cp $(TOP)/7_final.odb $(TOP)/jloc_top.v $(ECO1_TOP)/
 	$(MAKE) handoff WALKER=$(ECO1_WALKER) TOP=$(ECO1_TOP) HANDOFF=$(ECO1)/handoff
+
+# The 1.1 top's DEF must be the release's, byte for byte; the negative moves one component.
+.PHONY: check-eco1-top-unchanged
+check-eco1-top-unchanged: $(ECO1_TOP)/jloc_top.def
+	@if cmp -s $(TOP)/jloc_top.def $(ECO1_TOP)/jloc_top.def; then echo "PASS  the 1.1 top DEF is the release's"; \
+	else echo "FAIL  the 1.1 top DEF differs from the release's"; exit 1; fi
+	@mkdir -p $(ECO1)/negative_top
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ { sub(/PLACED \( [0-9]+/, "PLACED ( 0"); done = 1 } { print }' \
+	  $(ECO1_TOP)/jloc_top.def > $(ECO1)/negative_top/jloc_top.def
+	@if cmp -s $(TOP)/jloc_top.def $(ECO1)/negative_top/jloc_top.def; then echo "FAIL  a moved component is not seen"; exit 1; \
+	else echo "PASS  a moved component is seen (negative)"; fi

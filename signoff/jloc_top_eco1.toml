@@ -163,11 +163,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The top's own layout is the release's: netlist, clock tree, placement, wires and pins.
+# The top's own layout is the release's: the 1.1 DEF is the release database written out again,
+# byte for byte the release's DEF, and the frozen check refuses a start that is the final layout
+# itself. It judges ports, netlist and clock tree against the release's routed netlist, and
+# make check-eco1-top-unchanged compares the two DEFs for the placement, wires and pins.
 [frozen]
-start = "build/jloc_top/jloc_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
+start = "build/jloc_top/jloc_top.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "release 1.1 changes only the walker, whose abstract is the release's"
 
 [power]
