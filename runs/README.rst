@@ -28,6 +28,10 @@ record                  stage  WNS        TNS       hold      overflow  DRC     
 `top sign-off 9`_       GDS    +53.5 ps   0         +9.3 ps   0         0           6,995 um2  PASS
 `release 1.0`_ walker   GDS    +81.7 ps   0         +10.2 ps  0         0           4,149 um2  PASS
 `release 1.0`_ top      GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+`release 1.1`_ ECO 1    GDS    \-         \-        \-        0         0           \-         FAIL
+`release 1.1`_ walker   GDS    +30.1 ps   0         +10.2 ps  0         0           4,188 um2  PASS
+`release 1.1`_ top 1    GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  FAIL
+`release 1.1`_ top      GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
 ======================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -46,6 +50,7 @@ record                  stage  WNS        TNS       hold      overflow  DRC     
 .. _walker sign-off 7: 2026-12-23-walker-signoff-7.rst
 .. _top sign-off 8: 2026-12-23-top-signoff-8.rst
 .. _top sign-off 9: 2026-12-23-top-signoff-9.rst
+.. _release 1.1: 2026-12-24-release-1.1-eco.rst
 .. _release 1.0: 2026-12-23-release.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to

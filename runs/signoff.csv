@@ -33,6 +33,60 @@ jloc_top,setup_slack_ns,0.032679
 jloc_top,synth_cells,17771
 jloc_top,timed_endpoints,53841
 jloc_top,wire_length_um,1.0369e+06
+jloc_top_eco1,bench_cycles,57410
+jloc_top_eco1,bench_idle_cycles,4000
+jloc_top_eco1,bench_idle_end_ns,29467.5
+jloc_top_eco1,bench_idle_start_ns,24467.5
+jloc_top_eco1,bench_lf_only_steps_per_kcycle,3590
+jloc_top_eco1,bench_lf_steps_per_kcycle,3822
+jloc_top_eco1,bench_miss_limit_broadcast_walker0_max_outstanding,5
+jloc_top_eco1,bench_miss_limit_broadcast_walker1_max_outstanding,5
+jloc_top_eco1,bench_miss_limit_broadcast_walker2_max_outstanding,5
+jloc_top_eco1,bench_miss_limit_broadcast_walker3_max_outstanding,5
+jloc_top_eco1,bench_miss_limit_changed_walker0_max_outstanding,23
+jloc_top_eco1,bench_miss_limit_changed_walker1_max_outstanding,24
+jloc_top_eco1,bench_miss_limit_changed_walker2_max_outstanding,1
+jloc_top_eco1,bench_miss_limit_changed_walker3_max_outstanding,2
+jloc_top_eco1,bench_miss_limit_core_reset_walker0_max_outstanding,2
+jloc_top_eco1,bench_miss_limit_core_reset_walker1_max_outstanding,23
+jloc_top_eco1,bench_miss_limit_core_reset_walker2_max_outstanding,1
+jloc_top_eco1,bench_miss_limit_core_reset_walker3_max_outstanding,5
+jloc_top_eco1,bench_miss_limit_ring_reset_walker0_max_outstanding,24
+jloc_top_eco1,bench_miss_limit_ring_reset_walker1_max_outstanding,24
+jloc_top_eco1,bench_miss_limit_ring_reset_walker2_max_outstanding,24
+jloc_top_eco1,bench_miss_limit_ring_reset_walker3_max_outstanding,24
+jloc_top_eco1,bench_miss_limit_walker0_max_outstanding,1
+jloc_top_eco1,bench_miss_limit_walker1_max_outstanding,2
+jloc_top_eco1,bench_miss_limit_walker2_max_outstanding,23
+jloc_top_eco1,bench_miss_limit_walker3_max_outstanding,24
+jloc_top_eco1,bench_one_walker_busy_steps_per_kcycle,999
+jloc_top_eco1,bench_one_walker_end_ns,10755
+jloc_top_eco1,bench_one_walker_index,0
+jloc_top_eco1,bench_one_walker_other_steps_per_kcycle,33
+jloc_top_eco1,bench_one_walker_rows_per_kcycle,133
+jloc_top_eco1,bench_one_walker_start_ns,5755
+jloc_top_eco1,bench_positions_per_kcycle,226
+jloc_top_eco1,bench_short_positions_per_kcycle,1000
+jloc_top_eco1,bench_walker0_steps_per_kcycle,958
+jloc_top_eco1,bench_walker1_steps_per_kcycle,965
+jloc_top_eco1,bench_walker2_steps_per_kcycle,940
+jloc_top_eco1,bench_walker3_steps_per_kcycle,958
+jloc_top_eco1,bench_window_cycles,12000
+jloc_top_eco1,bench_window_end_ns,57265
+jloc_top_eco1,bench_window_start_ns,42265
+jloc_top_eco1,cell_area_um2,7123.47
+jloc_top_eco1,core_area_um2,119276
+jloc_top_eco1,die_area_um2,121039
+jloc_top_eco1,excepted_endpoints,684
+jloc_top_eco1,exceptions,10
+jloc_top_eco1,hold_slack_ns,0.008618
+jloc_top_eco1,max_delays_ns,1.25
+jloc_top_eco1,period_ns,1.25
+jloc_top_eco1,power_mw,100.499
+jloc_top_eco1,setup_slack_ns,0.032679
+jloc_top_eco1,synth_cells,17771
+jloc_top_eco1,timed_endpoints,53841
+jloc_top_eco1,wire_length_um,1.0369e+06
 jloc_walker,bench_cycles,57410
 jloc_walker,bench_idle_cycles,4000
 jloc_walker,bench_idle_end_ns,29467.5
