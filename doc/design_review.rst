@@ -379,7 +379,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The shadow sits in the control logic beside ``index_base_q`` on the free clock, loaded at ``enable_rise``, and the
        ECO clocks it as synthesis does, behind the gate whose enable is proved equal to its own.
      - Bench run ``miss_limit`` changes the limits between two runs and checks that the second run's limits hold and are
-       reached. Equivalence of the ECO netlist with the patched RTL's synthesis (sign-off ``equiv``).
+       reached (largest outstanding 23, 24, 1, 2), in both simulators and in sign-off's bench. Sign-off ``equiv`` of the
+       1.1 walker passes (runs record *Release 1.1 ECO*).
    * - DR-45
      - Copying only the changed registers' data cones leaves out the clock gates that synthesis infers. ``bucket_q`` and
        ``parked_q`` keep their release 1.0 gate enables, without the limit term, so a refused miss overwrites the free
@@ -388,7 +389,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The patch matches each gate of the new synthesis to the released gate that clocks the same registers, and copies its
        enable cone too. A new register is clocked behind a released gate only where that gate's enable is proved equal to
        the one synthesis gave it.
-     - Equivalence of the ECO netlist with the patched RTL's synthesis (sign-off ``equiv``, every register's next state).
+     - Sign-off ``equiv`` of the 1.1 walker with the patched RTL's synthesis passes, every register's next state
+       (runs record *Release 1.1 ECO*).
    * - DR-46
      - Cones copied back to the registers rebuild the W3 lookup's compares a second time while the old copy stays in use,
        which doubles the load on ``bucket_q`` and lengthens the allocate path.
@@ -396,14 +398,15 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - A copied cone stops at every net of the routed design that is proved equal to one of the new netlist, by simulation
        over every value of their common inputs where those are 16 or fewer. Other nets are copied. Matching by random
        simulation alone was tried first and matched nets that differ in one pattern of 4,096, which equivalence caught.
-     - ECO figures in the runs record *Release 1.1 ECO*: cells added and swept, WNS and hold before and after.
+     - Runs record *Release 1.1 ECO*: 1,330 cells copied, 1,003 nets proved and reused, 1,041 gates swept, walker setup
+       +30.1 ps at sign-off.
    * - DR-47
      - Requests sent minus responses received is not defined across a core reset, because the fabric may drop or answer a
        request in the quiet window.
      - minor, specification
      - *Interface*, section Walker nodes: the count restarts at 0 when the quiet window after a core reset ends, and
        responses in the window are not counted.
-     - Bench run ``miss_limit`` counts each channel that way, with a core reset alone in mid-traffic.
+     - Bench run ``miss_limit`` counts each channel that way, with a core reset alone in mid-traffic, and passes.
    * - DR-48
      - A node-addressed configuration write followed at once by the ``CONTROL`` write reaches walker 3 after
        ``walk_enable`` has risen, so that walker copies its old limit. The hazard is as old as ``INDEX_BASE``, but per-walker
@@ -418,12 +421,15 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - minor, test
      - New flops go after a register whose chain successor is no synchronizer stage, and the ECO writes its own stitching
        report, the release's lengths plus the flops that each chain took.
-     - ``make scan-shift`` on the ECO walker netlist against that report; sign-off ``crossings``.
+     - ``make scan-shift`` on the 1.1 walker netlist passes against that report (chains 4, 5 and 15 at 344, 342 and 183),
+       after a first run found the ring register's copied gate with its SE still tied off; sign-off ``crossings`` passes.
    * - DR-50
      - The ECO's sign-off needs a crossing entry for ``miss_limit``, frozen exceptions for swept cells, tests of the values
        24 to 31 and of writes above bit 4, and netlist MBIST and four-state runs on the ECO netlist. A mutant of ``>=`` to
        ``==`` in the limit compare cannot be seen, because the count never passes the limit.
      - minor, configuration and tests
-     - signoff/jloc_walker_eco1.toml lists the crossing and the swept and moved cells. The bench writes limits above 23
-       and with high bits set. Own checks run on the ECO netlists.
-     - Sign-off of both ECO configurations; own checks of release 1.1 (runs record *Release 1.1 ECO*).
+     - signoff/jloc_walker_eco1.toml lists the crossing and the swept and moved cells. The bench writes limits of 24 and
+       31 and 0xFFFFFFFF. Own checks run on the ECO netlists. No survivor of the 1.1 mutant runs lies in the new logic,
+       so no keep entry was needed.
+     - SIGNOFF PASS of both ECO configurations; four-state, netlist MBIST and scan shift pass on the 1.1 netlists (runs
+       record *Release 1.1 ECO*).
