@@ -157,6 +157,19 @@ mutants, control            29 of 30, 18 of 20      29 of 30, 18 of 20
 
 The levels check read the walker's fourth run (``report`` of the walker macro). The surviving mutants are release 1.0's.
 
+Release bars
+------------
+
+``signoff run signoff/jloc_walker_eco1.toml --release -j 8`` into a folder of its own, after the walker's rows of
+runs/signoff.csv had been written by the fourth run:
+
+.. code-block:: text
+
+   PASS  record       56 of 56 items passed
+   SIGNOFF PASS jloc_walker_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top's ``--release`` run and the clean-checkout ``make signoff`` of release 1.1 were not run to their end here.
+
 Own checks
 ----------
 
