@@ -168,7 +168,14 @@ runs/signoff.csv had been written by the fourth run:
    PASS  record       56 of 56 items passed
    SIGNOFF PASS jloc_walker_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The top's ``--release`` run and the clean-checkout ``make signoff`` of release 1.1 were not run to their end here.
+Then ``signoff run signoff/jloc_top_eco1.toml --release -j 8``, in the same way:
+
+.. code-block:: text
+
+   PASS  record       56 of 56 items passed
+   SIGNOFF PASS jloc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The clean-checkout ``make signoff`` of release 1.1, with the lock beside it, was not run.
 
 Own checks
 ----------
