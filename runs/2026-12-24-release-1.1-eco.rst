@@ -9,6 +9,12 @@ top's own layout is the release's. Its GDS is merged again with the ECO walker's
 views (``make eco1-top-gds``). Every figure here comes from the build of the commit that adds this record, in the
 working checkout (not a clean one).
 
+.. image:: 2026-12-24-walker-layout-1.1.png
+   :width: 100%
+
+The ECO walker above (``make eco1-pictures``); the 1.1 top, whose own layout is the release's, is
+``2026-12-24-top-layout-1.1.png``.
+
 The patch
 ---------
 

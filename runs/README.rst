@@ -64,6 +64,7 @@ the route record (``make top-picture``, from ``flow/top/picture.tcl``).
 overflow counts gcell edges over the real capacity; 17 stand over the adjusted capacity, all with
 free tracks. ``signoff.csv`` holds the figures of the last whole runs made with ``--record``
 (both levels, the clean run of release 1.0), which the record check compares with every later run.
+``2026-12-24-walker-layout-1.1.png`` and ``2026-12-24-top-layout-1.1.png`` show release 1.1 (``make eco1-pictures``).
 ``2026-12-23-walker-layout.png`` shows the walker of sign-off 7 with its cells coloured by unit (``make walker-picture``,
 from ``flow/walker/picture.py``), ``2026-12-23-top-layout-8.png`` the top of sign-off 8 and ``2026-12-23-top-layout-9.png`` that of sign-off 9. The outline trials row gives the
 chosen outline's global-route (GR) slack; overflow there counts gcell edges over the real capacity. In the top's sign-off 8
