@@ -532,11 +532,12 @@ On the top's netlist of release 1.0, ``mbist_done`` rose 1,291 core cycles after
 Hand-off views
 --------------
 
-``make handoff`` builds the views below in ``build/handoff/jloc_top/`` from whatever the build holds, without rerunning
-any stage of the flow. It writes the same views for the walker in ``build/handoff/jloc_walker/``, but the walkers are
-already inside the top's, so the chip needs only the top's. Every view is read back once by a tool that would consume
-it, and the target fails on any failed read. The read-back reports are in ``build/handoff/check/``. None of the views is
-committed.
+``make handoff`` builds the views of the current release, 1.1, in ``build/eco1/handoff/jloc_top/`` from the ECO
+databases and the release top, without rerunning any stage of the flow. It writes the same views for the walker in
+``build/eco1/handoff/jloc_walker/``, but the walkers are already inside the top's, so the chip needs only the top's.
+``make handoff-1.0`` writes release 1.0's views in ``build/handoff/`` the same way. Every view is read back once by a tool
+that would consume it, and the target fails on any failed read. The read-back reports are in the ``check/`` folder
+beside the views. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +579,9 @@ committed.
      - the block's constraints in chip timing, and the record of the boundary budgets
 
 The kit has one set of extraction rules, so the three SPEF files hold the same parasitics, and the corners differ only
-through the cell libraries. ``make handoff`` in the build of release 1.0 wrote every view of both levels and read each
-one back without a failure (runs record *Release 1.0*).
+through the cell libraries. The hand-off target in the build of release 1.0 wrote every view of both levels and read
+each one back without a failure (runs record *Release 1.0*), and so did the one of release 1.1 (runs record *Release 1.1
+ECO*).
 
 
 What is not signed off or only estimated

@@ -182,12 +182,18 @@ eco1-pictures: $(ECO1_WALKER)/jloc_walker.png $(ECO1_TOP_WALKER)/7_final.odb
 	$(MAKE) top-picture TOP_PICTURE_DEF=$(ECO1_TOP)/jloc_top.def TOP_PICTURE_WALKER_LEF=$(ECO1_TOP_WALKER)/jloc_walker.lef \
 	  TOP_PICTURE=$(ECO1_TOP)/jloc_top.png
 
-# hand-off views of release 1.1: the ECO walker, and the release top with the ECO walker's GDS.
-# The top's final database and netlist are the release's, copied beside the merged GDS.
-.PHONY: handoff-eco1
-handoff-eco1: eco1-top-gds eco1-walker-gds
+# hand-off views of release 1.1, the current release: the ECO walker, and the release top with
+# the ECO walker's GDS. The top's final database and netlist are the release's, copied beside
+# the merged GDS. make handoff-1.0 writes release 1.0's views into build/handoff/.
+ECO1_HANDOFF_VARS = WALKER=$(ECO1_WALKER) TOP=$(ECO1_TOP) HANDOFF=$(ECO1)/handoff
+.PHONY: handoff handoff-eco1 handoff-negative eco1-handoff-inputs
+handoff: handoff-eco1
+handoff-eco1: eco1-handoff-inputs
+	$(MAKE) handoff-read-back $(ECO1_HANDOFF_VARS)
+handoff-negative: eco1-handoff-inputs
+	$(MAKE) handoff-negative-read-back $(ECO1_HANDOFF_VARS)
+eco1-handoff-inputs: eco1-top-gds eco1-walker-gds
 	cp $(TOP)/7_final.odb $(TOP)/jloc_top.v $(ECO1_TOP)/
-	$(MAKE) handoff WALKER=$(ECO1_WALKER) TOP=$(ECO1_TOP) HANDOFF=$(ECO1)/handoff
 
 # The 1.1 top's DEF must be the release's, byte for byte; the negative moves one component.
 .PHONY: check-eco1-top-unchanged

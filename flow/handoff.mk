@@ -21,6 +21,9 @@ $(HANDOFF)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 # a stage of the flow.
 WALKER_FINAL = $(WALKER)/7_final.odb $(WALKER)/jloc_walker.v $(WALKER)/jloc_walker.def $(WALKER)/jloc_walker.gds
 TOP_FINAL = $(TOP)/7_final.odb $(TOP)/jloc_top.v $(TOP)/jloc_top.def $(TOP)/jloc_top.gds
+# each level's build folder: WALKER and TOP, which release 1.1's hand-off sets to its ECO builds
+handoff_build_jloc_walker = $(WALKER)
+handoff_build_jloc_top = $(TOP)
 
 .NOTINTERMEDIATE: $(HANDOFF_WALKER)/views_%.sig $(HANDOFF_TOP)/views_%.sig
 .PRECIOUS: $(HANDOFF_WALKER)/views_%.sig $(HANDOFF_TOP)/views_%.sig
@@ -77,13 +80,13 @@ HANDOFF_SDC_BLOCK_jloc_top = $(HANDOFF_WALKER)/jloc_walker.lef $(foreach corner,
 
 define handoff_level_rules
 $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v &: $(HANDOFF)/$(1)/final.sig
-	cp $(BUILD_DIR)/$(1)/$(1).gds $(BUILD_DIR)/$(1)/$(1).v $(HANDOFF)/$(1)/
+	cp $(handoff_build_$(1))/$(1).gds $(handoff_build_$(1))/$(1).v $(HANDOFF)/$(1)/
 
 $(HANDOFF)/$(1)/layout.sig: $(HANDOFF)/$(1)/final.sig scripts/handoff_layout.tcl FORCE
 	@$$(call signature,$$(filter-out FORCE,$$^),$(PLATFORM_DIR) $(HANDOFF_CORNERS))
 $(HANDOFF)/$(1)/$(1)_pg.v $(call handoff_spefs,$(1)) &: $(HANDOFF)/$(1)/layout.sig
 	@mkdir -p $(HANDOFF_LOGS)
-	FINAL_DB=$(BUILD_DIR)/$(1)/7_final.odb PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) CORNERS="$(HANDOFF_CORNERS)" \
+	FINAL_DB=$(handoff_build_$(1))/7_final.odb PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) CORNERS="$(HANDOFF_CORNERS)" \
 	HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_pnr,scripts/handoff_layout.tcl,$(HANDOFF_LOGS)/$(1)_layout.log)
 endef
 
@@ -93,7 +96,7 @@ $(HANDOFF)/$(1)/sdc_$(2).sig: $(HANDOFF)/$(1)/final.sig $(call handoff_spefs,$(1
 	@$$(call signature,$$(filter-out FORCE,$$^),$(HANDOFF_SDC_ENV_$(1)) $(2))
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/sdc_$(2).sig
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)/$(1)
-	$(HANDOFF_KIT_ENV) $(HANDOFF_SDC_ENV_$(1)) DESIGN=$(1) RESULTS=$(HANDOFF_WORK)/$(1) FINAL_DB=$(BUILD_DIR)/$(1)/7_final.odb \
+	$(HANDOFF_KIT_ENV) $(HANDOFF_SDC_ENV_$(1)) DESIGN=$(1) RESULTS=$(HANDOFF_WORK)/$(1) FINAL_DB=$(handoff_build_$(1))/7_final.odb \
 	SIGNOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF)/$(1) $$(call run_pnr,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/$(1)_sdc_$(2).log)
 endef
 
@@ -126,14 +129,14 @@ handoff_check_env = CHECK_DESIGN=$(1) CHECK_CORNERS="$(HANDOFF_CORNERS)" \
 	CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_BLOCK_LEFS_$(1))" \
 	$(foreach corner,$(HANDOFF_CORNERS),CHECK_LIBS_$(call handoff_upper,$(corner))="$(if $(filter typical,$(corner)),$(LIBS_TYPICAL),$(LIBS_$(call handoff_upper,$(corner)))) $(call handoff_block_lib_$(1),$(corner))")
 handoff_views_env = $(call handoff_check_env,$(1)) CHECK_LEF=$(2) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	CHECK_DEF=$(BUILD_DIR)/$(1)/$(1).def CHECK_LAYERS="$(HANDOFF_LAYERS_$(1))" $(HANDOFF_PARENT_$(1)) \
+	CHECK_DEF=$(handoff_build_$(1))/$(1).def CHECK_LAYERS="$(HANDOFF_LAYERS_$(1))" $(HANDOFF_PARENT_$(1)) \
 	$(foreach corner,$(HANDOFF_CORNERS),CHECK_LIB_$(call handoff_upper,$(corner))=$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 handoff_timing_env = $(call handoff_check_env,$(1)) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v CHECK_SDC=$(2) \
 	$(foreach corner,$(HANDOFF_CORNERS),CHECK_SPEF_$(call handoff_upper,$(corner))=$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 handoff_openroad = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 # $(call handoff_quiet,LOG): fail on any warning from the first "INFO  reading" line on
 handoff_quiet = awk '/^INFO  reading / { on = 1 } on && /^(\[(WARNING|ERROR) |Warning|Error)/ { print "FAIL  " $$0; bad = 1 } END { exit bad }' $(1)
-handoff_gds = klayout -zz -rd gds=$(2) -rd top=$(1) -rd def_file=$(BUILD_DIR)/$(1)/$(1).def \
+handoff_gds = klayout -zz -rd gds=$(2) -rd top=$(1) -rd def_file=$(handoff_build_$(1))/$(1).def \
 	-rd empty='fake(ram7|regfile)_.*' -r scripts/check_gds.py
 
 define handoff_check_rules
@@ -167,15 +170,19 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 HANDOFF_READ_BACK = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_views.log $(HANDOFF_CHECKS)/$(level)_gds.log \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_timing_$(mode).log))
 
-.PHONY: handoff handoff-negative
-handoff: $(HANDOFF_READ_BACK)
+.PHONY: handoff-read-back handoff-negative-read-back handoff-1.0 handoff-negative-1.0
+# the views of the layouts that WALKER and TOP name, written into HANDOFF and read back;
+# make handoff (flow/eco1.mk) serves release 1.1 through it, and handoff-1.0 release 1.0
+handoff-1.0: handoff-read-back
+handoff-negative-1.0: handoff-negative-read-back
+handoff-read-back: $(HANDOFF_READ_BACK)
 	@echo "hand-off views of $(HANDOFF_LEVELS) in $(HANDOFF), each read back"
 
 # Each read-back must fail on a bad input: a Liberty port renamed, an abstract
 # pin on another layer, a SPEF net renamed, constraints that name a missing
 # port, and the walker's GDS taken for the top's.
 HANDOFF_NEGATIVE = $(HANDOFF)/negative
-handoff-negative: $(call handoff_views,jloc_walker) $(call handoff_views,jloc_top)
+handoff-negative-read-back: $(call handoff_views,jloc_walker) $(call handoff_views,jloc_top)
 	@mkdir -p $(HANDOFF_NEGATIVE)
 	sed 's/^\(    pin("\)epoch\(") {\)$$/\1epoch_renamed\2/' $(HANDOFF_WALKER)/jloc_walker_slow.lib > $(HANDOFF_NEGATIVE)/jloc_walker_slow.lib
 	grep -q 'pin("epoch_renamed")' $(HANDOFF_NEGATIVE)/jloc_walker_slow.lib

@@ -212,6 +212,20 @@ flat timing across both netlists            setup +26.2 ps at SS, hold +8.6 ps a
 ==========================================  ====================================================  =======
 
 The floorplan checks (``check-floorplan-walker``, ``check-floorplan``, ``check-bump-sources``) passed; they judge the
-release's floorplan databases, which the ECO does not change, and not the ECO walker's DEF. ``make handoff-eco1`` wrote the 1.1 views of
-both levels into build/eco1/handoff and read each back with no failure.
+release's floorplan databases, which the ECO does not change, and not the ECO walker's DEF. ``make handoff-eco1`` wrote views of
+both levels into build/eco1/handoff and read each back with no failure, but that run's GDS, routed and power-aware
+netlists, SPEF and SDC of both levels were release 1.0's: the hand-off rules copied and extracted them from the release
+build folders whatever the level's build was, and the GDS read-back compared the cells with the release DEF, so none of
+the read-backs could see it. Only the abstracts and Liberty views were the ECO walker's. Correction, below.
 
+
+Correction: the hand-off views of 1.1
+-------------------------------------
+
+The hand-off rules now take every view from the level's build folder (``WALKER`` and ``TOP``), the GDS read-back compares
+with that folder's DEF, and ``make handoff`` writes release 1.1's views (``make handoff-1.0`` release 1.0's). With the
+GDS read-back corrected and before the views were rewritten, it failed on the old 1.1 walker GDS: ``every master of the
+layout is a cell (1 absent: AND3x4_ASAP7_75t_R)``, a cell that only the ECO uses. ``make handoff`` in this build then
+wrote every 1.1 view again (7 minutes at 4 threads) and read each back with no failure: the walker GDS places 394,757
+instances of 102 cells (the release's 373,218 of 101), the walker netlist and the top GDS are byte for byte the ECO
+build's, and ``make handoff-negative`` on these views saw each of its five bad inputs fail.
