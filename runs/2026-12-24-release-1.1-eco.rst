@@ -181,7 +181,8 @@ Then ``signoff run signoff/jloc_top_eco1.toml --release -j 8``, in the same way:
    PASS  record       56 of 56 items passed
    SIGNOFF PASS jloc_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The clean-checkout ``make signoff`` of release 1.1, with the lock beside it, was not run.
+The clean-checkout ``make signoff`` of release 1.1, with the lock beside it, was not run with this record; it ran later
+(runs record *Release 1.1, clean checkout*).
 
 Own checks
 ----------

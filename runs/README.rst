@@ -7,32 +7,36 @@ global router's, DRC counts the markers that the kit's deck judges, and area is
 the standard-cell area without fill, taps and macros. Sign-off 3 and 4 share
 one layout, and so do 4, 5 and 6.
 
-======================  =====  =========  ========  ========  ========  ==========  =========  =======
-record                  stage  WNS        TNS       hold      overflow  DRC         cell area  verdict
-======================  =====  =========  ========  ========  ========  ==========  =========  =======
-`walker sign-off 1`_    GDS    +76.8 ps   0         +8.9 ps   1         0           4,347 um2  FAIL
-`walker sign-off 2`_    GDS    +105.9 ps  0         +9.0 ps   0         0           4,184 um2  FAIL
-`walker sign-off 3`_    GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
-`miss entries`_         synth  \-         \-        \-        \-        \-          \-         \-
-`walker sign-off 4`_    GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
-`walker sign-off 5`_    GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
-`top pin stage`_        place  +24.1 ps   0         +2.8 ps   \-        \-          \-         \-
-`top route`_            GDS    -35.2 ps   -1.64 ns  +9.3 ps   0         see record  6,950 um2  FAIL
-`walker sign-off 6`_    GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
-`top sign-off 6`_       GDS    +58.8 ps   0         +9.7 ps   0         0           7,148 um2  FAIL
-`top sign-off 7`_       GDS    +89.1 ps   0         +10.8 ps  0         0           6,524 um2  PASS
-`outline trials`_       GR     +68.0 ps   0         \-        0         \-          \-         \-
-`power gating`_         GDS    \-         \-        \-        \-        \-          \-         \-
-`walker sign-off 7`_    GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
-`top sign-off 8`_       GDS    +20.8 ps   0         +7.1 ps   0         0           7,143 um2  FAIL
-`top sign-off 9`_       GDS    +53.5 ps   0         +9.3 ps   0         0           6,995 um2  PASS
-`release 1.0`_ walker   GDS    +81.7 ps   0         +10.2 ps  0         0           4,149 um2  PASS
-`release 1.0`_ top      GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
-`release 1.1`_ ECO 1    GDS    \-         \-        \-        0         0           \-         FAIL
-`release 1.1`_ walker   GDS    +30.1 ps   0         +10.2 ps  0         0           4,188 um2  PASS
-`release 1.1`_ top 1    GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  FAIL
-`release 1.1`_ top      GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
-======================  =====  =========  ========  ========  ========  ==========  =========  =======
+===========================  =====  =========  ========  ========  ========  ==========  =========  =======
+record                       stage  WNS        TNS       hold      overflow  DRC         cell area  verdict
+===========================  =====  =========  ========  ========  ========  ==========  =========  =======
+`walker sign-off 1`_         GDS    +76.8 ps   0         +8.9 ps   1         0           4,347 um2  FAIL
+`walker sign-off 2`_         GDS    +105.9 ps  0         +9.0 ps   0         0           4,184 um2  FAIL
+`walker sign-off 3`_         GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`miss entries`_              synth  \-         \-        \-        \-        \-          \-         \-
+`walker sign-off 4`_         GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  FAIL
+`walker sign-off 5`_         GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
+`top pin stage`_             place  +24.1 ps   0         +2.8 ps   \-        \-          \-         \-
+`top route`_                 GDS    -35.2 ps   -1.64 ns  +9.3 ps   0         see record  6,950 um2  FAIL
+`walker sign-off 6`_         GDS    +78.3 ps   0         +10.4 ps  0         0           4,193 um2  PASS
+`top sign-off 6`_            GDS    +58.8 ps   0         +9.7 ps   0         0           7,148 um2  FAIL
+`top sign-off 7`_            GDS    +89.1 ps   0         +10.8 ps  0         0           6,524 um2  PASS
+`outline trials`_            GR     +68.0 ps   0         \-        0         \-          \-         \-
+`power gating`_              GDS    \-         \-        \-        \-        \-          \-         \-
+`walker sign-off 7`_         GDS    +81.8 ps   0         +10.7 ps  0         0           4,166 um2  PASS
+`top sign-off 8`_            GDS    +20.8 ps   0         +7.1 ps   0         0           7,143 um2  FAIL
+`top sign-off 9`_            GDS    +53.5 ps   0         +9.3 ps   0         0           6,995 um2  PASS
+`release 1.0`_ walker        GDS    +81.7 ps   0         +10.2 ps  0         0           4,149 um2  PASS
+`release 1.0`_ top           GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+`release 1.1`_ ECO 1         GDS    \-         \-        \-        0         0           \-         FAIL
+`release 1.1`_ walker        GDS    +30.1 ps   0         +10.2 ps  0         0           4,188 um2  PASS
+`release 1.1`_ top 1         GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  FAIL
+`release 1.1`_ top           GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+`clean 1.1`_ walker 1.0      GDS    +81.7 ps   0         +10.2 ps  0         0           4,149 um2  PASS
+`clean 1.1`_ top 1.0         GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+`clean 1.1`_ walker 1.1      GDS    +30.1 ps   0         +10.2 ps  0         0           4,188 um2  PASS
+`clean 1.1`_ top 1.1         GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+===========================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
 .. _walker sign-off 1: 2026-12-22-walker-signoff-1.rst
@@ -52,6 +56,7 @@ record                  stage  WNS        TNS       hold      overflow  DRC     
 .. _top sign-off 9: 2026-12-23-top-signoff-9.rst
 .. _release 1.1: 2026-12-24-release-1.1-eco.rst
 .. _release 1.0: 2026-12-23-release.rst
+.. _clean 1.1: 2026-12-24-release-1.1-clean.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -74,3 +79,5 @@ The two release 1.0 rows give the clean ``make signoff`` run of commit 2a928ca, 
 ``ir-LEVEL-RAIL.png`` its drop maps at 1.25 times full load (``make ir-pictures``, from ``scripts/ir_map.py`` through
 ``make measure-ir``). In the top's release row 45 gcell edges stood 46 tracks over the router's adjusted capacity at the
 final global route, none short of real tracks.
+The four clean 1.1 rows give the clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit 036325d, with the
+lock beside the checkout: release 1.0 rebuilt and signed off again, then both ECO levels, each with the release bars.
