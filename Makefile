@@ -70,3 +70,4 @@ include flow/checks.mk
 include flow/measure.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/1ghz.mk

@@ -891,3 +891,120 @@ the runs as built and their results.
 
 A four-state simulation from reset checks that no control output is unknown after reset, and a scan shift simulation runs
 through every chain of the final netlists.
+
+
+1.0 GHz grade
+-------------
+
+Release 2.0 is a faster speed grade of release 1.1: the same function with the core clock at 1.0 GHz, one eighth of an
+8.0 Gb/s memory fabric. The ring and scan shift clocks stay at 100 MHz. Both levels are laid out anew from release 1.1's
+RTL in release 1.0's outlines (walker 137.16 x 110.16 um, top 616.6 x 196.3 um), with the top's ports, the macro places and
+the walker's pins where they were, so that chip integration can take the grade as a drop-in. Release 1.0 and 1.1 are
+built and signed off as before, beside it. The grade has its own constraints (``constraints/1ghz``), stage scripts
+(``flow/walker_1ghz``, ``flow/top_1ghz``), make include (``flow/1ghz.mk``), build folders and sign-off configurations
+(``signoff/jloc_walker_1ghz.toml``, ``signoff/jloc_top_1ghz.toml``).
+
+RTL
+~~~
+
+The grade uses release 1.1's RTL without change. The fixed timings stay: the miss-merge lookup and the allocate in one
+cycle, so that back-to-back misses to one bucket merge, and a cache hit from context read to writeback in six cycles.
+The first placement of the walker at 1.0 ns met setup with regular-threshold cells alone (+92.7 ps at SS with ideal
+clocks), so no path called for a pipeline change.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` has a period of 1.0 ns in ``func`` and ``bist``, ``ring_clk`` 10 ns, and both run at 10 ns in ``shift``.
+Uncertainty (35 ps setup, 8 ps hold) and the 5% OCV derates are those of 800 MHz. The crossing bound between the two
+clocks and the reset bound are one core period, 1.0 ns.
+
+The fabric and link budgets at the top keep their share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - outside, 800 MHz
+     - outside, 1.0 GHz
+     - inside at 1.0 GHz
+   * - ``mem_*`` inputs
+     - 500 ps
+     - 400 ps
+     - 600 ps less uncertainty
+   * - ``mem_*`` outputs
+     - 550 ps
+     - 440 ps
+     - 560 ps less uncertainty
+   * - ``ivl_*``, ``pos_*``
+     - 650 ps
+     - 520 ps
+     - 480 ps less uncertainty
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - 200 ps, 650 ps
+     - 160 ps, 520 ps
+     - 840 ps, 480 ps
+   * - ``scan_*`` outside shift
+     - 200 ps in, 450 ps out
+     - 160 ps in, 360 ps out
+     - 840 ps, 640 ps
+   * - ``ring_*``
+     - 4 ns
+     - 4 ns
+     - 6 ns
+
+The walker's own budgets follow from the paths between the top's band registers and the walker's edge registers. At
+800 MHz the top's side of the worst input took 581 ps at SS (launch, about 430 ps of repeated wire, derate and the band
+register's distance from the mean clock arrival) and of the worst output 497 ps, and both fitted a common walker budget
+of 0.75 ns, 60% of the period. The grade keeps that share: 0.6 ns each way for every core port (``walk_*``, ``smp_*``,
+``mem_*``, ``mbist_*``, ``epoch``, ``core_rst_n`` and ``scan_*`` outside shift), which leaves the walker 400 ps for an
+input to its first register and from its last register to an output pin. The ring ports keep 5.5 ns. The top's side of
+each path is timed in full at the top against the walker's timing views, and flat timing checks both sides together.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Release 1.0 is regular-threshold (RVT) throughout. In the grade, synthesis maps to RVT cells only, so every flop, clock
+gate and clock buffer starts as RVT. Placement repair first works with RVT cells alone, and only then may timing repair
+use low- (LVT) and super-low-threshold (SLVT) cells, on the paths that still miss. Later repairs (after the tree, after
+global routing and on the routed database) may use all three. The specification allows at most 35% SLVT cells over both
+levels. Low-threshold leakage raises idle and one-walker power against full load, and one walker stood at 44.6% of its
+45% at 800 MHz, so we keep low-threshold cells to the paths that need them rather than give the netlist a low-threshold
+base.
+
+Clock trees
+~~~~~~~~~~~
+
+The walker's tree starts at its west-edge clock pin, where the root clock gate sits, and the tree builder balances the
+root gate's subtree, the 712 bank gates' subtrees and the few free-running registers. At 800 MHz the insertion was 321
+to 365 ps at SS, about eight buffer stages. Each stage of the builder's tree is a binary split, so its depth follows from
+the number of leaf clusters rather than from the die's size. We tried stronger buffers (BUFx12f and BUFx16f only), larger
+leaf clusters (32 and 48 sinks) and a list without the weakest buffer. None made the tree shorter (latest clock pin 339
+to 366 ps against 368 ps for the 800 MHz settings), and each lost 15 to 46 ps of setup slack after the tree, so the grade
+keeps the 800 MHz tree settings. The target for the walker is an insertion delay of at most 360 ps and a skew of at
+most 40 ps at SS, OCV derates off.
+
+The top's tree is a trunk from the west-edge clock pin along the band to the four walkers' clock pins and to the pin stage
+registers along the south edge. Its registers are balanced to each walker's pin plus the walker's own insertion delay, as
+the walker's timing view gives it, so that a top register and a walker edge register on one path see the same edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates for later metal-only ECOs, about 1% of the standard cells, in one group per unit placed
+beside that unit's cells. A group holds inverters, NAND2, NOR2, AOI21, OAI21, a two-input multiplexer function and a
+flop, all RVT, with their inputs on a tie cell and their outputs open. The spares are placed after global placement and
+legalized with the rest. A report lists each spare with its master, unit and place, and ``make check-spares-1ghz``
+checks the final layouts against it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The power targets are ratios at 1.0 GHz: idle at most 15% and one busy walker at most 45% of full load, measured like
+those of 800 MHz on bench windows run at a 1.0 ns period. Dynamic power scales with the clock on both sides of each ratio,
+leakage does not, so the low-threshold cells weigh more in the idle ratio.
+
+The drop allowance is still 3% per rail at 1.25 times full-load power, 2.4% at full load. The walker's own drop grows
+with its power, so the grade splits it as 0.9% for the walker and 1.5% for the top. The macros' power in the analysis is
+the 800 MHz figure times 1.25: 2.5 mW for each 64x256 or 128x64 macro and 1.0 mW for each smaller one.

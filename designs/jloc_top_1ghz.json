@@ -1,0 +1,125 @@
+{
+  "top": "jloc_top",
+  "files": [
+    "build/eco1/src/rtl/jloc_pkg.sv",
+    "build/eco1/src/rtl/common/jloc_clock_gate.sv",
+    "build/eco1/src/rtl/common/jloc_region_gate.sv",
+    "build/eco1/src/rtl/common/jloc_sync.sv",
+    "build/eco1/src/rtl/common/jloc_reset_sync.sv",
+    "build/eco1/src/rtl/common/jloc_mbist_engine.sv",
+    "build/eco1/src/rtl/common/jloc_mbist_control.sv",
+    "build/eco1/src/rtl/common/jloc_sram_64x256.sv",
+    "build/eco1/src/rtl/common/jloc_sram_64x28.sv",
+    "build/eco1/src/rtl/common/jloc_regfile_128x64.sv",
+    "build/eco1/src/rtl/common/jloc_regfile_64x64.sv",
+    "build/eco1/src/rtl/common/jloc_ring_stage.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_input.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_control.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_scheduler.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_pipe.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_popcount.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_rank.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_mshr.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_fill.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_cache.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_request.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_sample.sv",
+    "build/eco1/src/rtl/walker/jloc_walker_node.sv",
+    "build/eco1/src/rtl/walker/jloc_walker.sv",
+    "build/eco1/src/rtl/top/jloc_top_node.sv",
+    "build/eco1/src/rtl/top/jloc_top_mbist.sv",
+    "build/eco1/src/rtl/top/jloc_top_arbiter.sv",
+    "build/eco1/src/rtl/top/jloc_top_engine.sv",
+    "build/eco1/src/rtl/top/jloc_top_intervals.sv",
+    "build/eco1/src/rtl/top/jloc_top_dispatch.sv",
+    "build/eco1/src/rtl/top/jloc_top_sample_fifo.sv",
+    "build/eco1/src/rtl/top/jloc_top_sample.sv",
+    "build/eco1/src/rtl/top/jloc_top_reorder.sv",
+    "build/eco1/src/rtl/top/jloc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jloc_tb",
+    "files": [
+      "macros/fakeram7_64x256.v",
+      "macros/fakeram7_64x28.v",
+      "macros/fakeregfile_128x64.v",
+      "macros/fakeregfile_64x64.v",
+      "build/eco1/src/tb/jloc_tb_pkg.sv",
+      "build/eco1/src/tb/jloc_tb_line_fabric.sv",
+      "build/eco1/src/tb/jloc_tb_sample_fabric.sv",
+      "build/eco1/src/tb/jloc_tb_interval_source.sv",
+      "build/eco1/src/tb/jloc_tb_position_sink.sv",
+      "build/eco1/src/tb/jloc_tb_ring.sv",
+      "build/eco1/src/tb/jloc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=idle +period_ns=1.0",
+      "+test=one_walker +period_ns=1.0",
+      "+test=misses +period_ns=1.0",
+      "+test=short +period_ns=1.0",
+      "+test=errors +period_ns=1.0",
+      "+test=core_reset +period_ns=1.0",
+      "+test=ring_reset +period_ns=1.0",
+      "+test=switch +period_ns=1.0",
+      "+test=mbist +mbist_fault=u_walker2.u_data1 +period_ns=1.0",
+      "+test=mbist +mbist_fault=u_rob0 +period_ns=1.0",
+      "+test=miss_limit +period_ns=1.0"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/jloc_ref.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "jloc_walker"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/1ghz.mk",
+    "sdc": [
+      "constraints/1ghz/jloc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lf_steps_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

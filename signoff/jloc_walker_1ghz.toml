@@ -1,0 +1,152 @@
+# Walker partition, release 2.0: the 1.0 GHz grade of release 1.1, laid out anew in release 1.0's outline
+include = "signoff/jloc_walker_1ghz.limits.toml"
+design = "designs/jloc_walker_1ghz.json"
+
+[files]
+synth = "build/1ghz/jloc_walker/synth.v"
+def = "build/1ghz/jloc_walker/jloc_walker.def"
+gds = "build/1ghz/jloc_walker/jloc_walker.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1ghz/jloc_walker.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1ghz/jloc_walker.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/1ghz/jloc_walker.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# the walker's own port budgets, as derived in the plan's 1.0 GHz grade section
+[[timing.port]]
+name = "walk_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mem_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The resets come already synchronized from the top, each in its own clock's
+# domain, and the epoch comes from a core register of the top.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "epoch"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports meet one register outside shift and take the core budget there.
+# In shift both clocks run at 10 ns and the tester takes half a period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clocks and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# clock-domain crossings, all inside the walker's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.snapshot_request", "u_node.snapshot_ack"]
+reason = "each side of the snapshot handshake toggles its flag, and the other side reads it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.status_core"]
+reason = "core status bits are levels, registered on the ungated core clock and read by the ring through a two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.snapshot"]
+to = ["u_node.u_stage.out_data"]
+reason = "snapshot registers hold still while the synchronized acknowledge says the snapshot is ready, and the ring reads them only then"
+
+[[crossing]]
+scheme = "static"
+from = ["u_node.index_base", "u_node.dollar_row", "u_node.miss_limit"]
+to = ["u_control.index_base_q", "u_control.dollar_row_q", "u_control.miss_limit_q"]
+reason = "configuration is written over the ring while the engine is off and the core copies it at the rise of walk_enable, which comes from the top through the enable synchronizer and its engine states many cycles after the write"
+
+# activity for power and IR from the workload run
+[power]
+workload = "test=workload,period_ns=1.0"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
