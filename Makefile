@@ -71,3 +71,4 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/1ghz.mk
+include flow/spares.mk

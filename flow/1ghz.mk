@@ -51,9 +51,9 @@ $(G1_WALKER)/3_1_gplace.sig: $(G1_WALKER)/2_floorplan.odb flow/walker_1ghz/place
 $(G1_WALKER)/3_1_gplace.odb: $(G1_WALKER)/3_1_gplace.sig
 	$(G1_WALKER_ENV) $(call run_pnr,flow/walker_1ghz/place.tcl,$(G1_WALKER)/3_1_gplace.log)
 
-$(G1_WALKER)/3_place.sig: $(G1_WALKER)/3_1_gplace.odb flow/walker_1ghz/legalize.tcl FORCE
+$(G1_WALKER)/3_place.sig: $(G1_WALKER)/3_1_gplace.odb flow/walker_1ghz/legalize.tcl flow/lib/spares.tcl FORCE
 	@$(call signature,$(g1_walker_inputs),$(G1_WALKER_ENV))
-$(G1_WALKER)/3_place.odb $(G1_WALKER)/3_place.def &: $(G1_WALKER)/3_place.sig
+$(G1_WALKER)/3_place.odb $(G1_WALKER)/3_place.def $(G1_WALKER)/spares.rpt &: $(G1_WALKER)/3_place.sig
 	$(G1_WALKER_ENV) $(call run_pnr,flow/walker_1ghz/legalize.tcl,$(G1_WALKER)/3_place.log)
 
 $(G1_WALKER)/4_cts.sig: $(G1_WALKER)/3_place.odb flow/walker_1ghz/clock.tcl FORCE
@@ -167,9 +167,9 @@ $(G1_TOP)/2_floorplan.sig: $(G1_TOP)/synth.v flow/top_1ghz/floorplan.tcl flow/to
 $(G1_TOP)/2_floorplan.odb: $(G1_TOP)/2_floorplan.sig
 	$(G1_TOP_ENV) $(call run_pnr,flow/top_1ghz/floorplan.tcl,$(G1_TOP)/2_floorplan.log)
 
-$(G1_TOP)/3_place.sig: $(G1_TOP)/2_floorplan.odb flow/top_1ghz/place.tcl flow/top_1ghz/pin_stage.tcl FORCE
+$(G1_TOP)/3_place.sig: $(G1_TOP)/2_floorplan.odb flow/top_1ghz/place.tcl flow/top_1ghz/pin_stage.tcl flow/lib/spares.tcl FORCE
 	@$(call signature,$(g1_top_inputs),$(G1_TOP_ENV))
-$(G1_TOP)/3_place.odb $(G1_TOP)/3_place.def &: $(G1_TOP)/3_place.sig
+$(G1_TOP)/3_place.odb $(G1_TOP)/3_place.def $(G1_TOP)/spares.rpt &: $(G1_TOP)/3_place.sig
 	$(G1_TOP_ENV) $(call run_pnr,flow/top_1ghz/place.tcl,$(G1_TOP)/3_place.log)
 
 $(G1_TOP)/4_cts.sig: $(G1_TOP)/3_place.odb flow/top_1ghz/clock.tcl FORCE
@@ -221,3 +221,35 @@ g1-top-gds: $(G1_TOP)/jloc_top.gds
 g1-top-picture:
 	$(MAKE) top-picture TOP_PICTURE_DEF=$(G1_TOP)/jloc_top.def TOP_PICTURE_WALKER_LEF=$(G1_TOP_WALKER)/jloc_walker.lef \
 	  TOP_PICTURE=$(G1_TOP)/jloc_top.png
+
+# CI: the grade's walker through placement, sign-off's early checks on it, and equivalence of
+# its netlist after global placement with the grade's synthesis
+.PHONY: ci-1ghz-walker
+ci-1ghz-walker: $(G1_WALKER)/equiv.ok $(G1_WALKER)/3_place.def
+	signoff run signoff/jloc_walker_1ghz.toml --early $(G1_WALKER)/3_place.def -j $(TOOL_THREADS) --out $(BUILD_DIR)/signoff/ci_1ghz_walker_early
+
+# hand-off views of the grade, written beside release 1.1's and read back in the same way
+G1_HANDOFF_VARS = WALKER=$(G1_WALKER) TOP=$(G1_TOP) HANDOFF=$(G1)/handoff KIT_VTS="$(G1_VTS)" \
+	WALKER_SDC=$(G1_WALKER_SDC) TOP_SDC=$(G1_TOP_SDC) HANDOFF_WALKER_VIEWS=flow/walker_1ghz/views.tcl \
+	HANDOFF_TOP_VIEWS=flow/top_1ghz/views.tcl HANDOFF_SDC_DIR=$(G1_SDC_DIR)
+.PHONY: handoff-1ghz handoff-negative-1ghz
+handoff: handoff-1ghz
+handoff-1ghz: g1-walker-gds g1-top-gds
+	$(MAKE) handoff-read-back $(G1_HANDOFF_VARS)
+handoff-negative-1ghz: g1-walker-gds g1-top-gds
+	$(MAKE) handoff-negative-read-back $(G1_HANDOFF_VARS)
+
+# The walker's port budgets against the top's side of each flat path, and the check seen to fail
+# with budgets 100 ps short.
+G1_BUDGETS = BUDGET_CORNER=SS TOP_OUT=$(BUILD_DIR)/signoff/jloc_top_1ghz PARTITION_OUT=$(BUILD_DIR)/signoff/jloc_walker_1ghz \
+	BUDGET_PERIOD_PS=1000 PARTITION_INSTANCES="u_walker0 u_walker1 u_walker2 u_walker3" SDC_FILES=$(G1_TOP_SDC) \
+	BUDGET_LIBS="$(call g1_libs,SS) $(MACRO_LIBS)"
+.PHONY: walker-budgets-1ghz
+walker-budgets-1ghz:
+	@mkdir -p $(G1)/checks
+	$(G1_BUDGETS) BUDGET_INPUT_PS=600 BUDGET_OUTPUT_PS=600 $(OPENSTA) -no_init -no_splash -exit scripts/walker_budgets.tcl \
+		> $(G1)/checks/walker_budgets.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|INFO)' $(G1)/checks/walker_budgets.log; \
+		test $$status -eq 0
+	! $(G1_BUDGETS) BUDGET_INPUT_PS=500 BUDGET_OUTPUT_PS=500 $(OPENSTA) -no_init -no_splash -exit scripts/walker_budgets.tcl \
+		> $(G1)/checks/walker_budgets_negative.log 2>&1
+	grep -E '^FAIL  SS: the walker.s (input|output) budget of 500 ps is short' $(G1)/checks/walker_budgets_negative.log

@@ -13,6 +13,10 @@ handoff_upper = $(shell echo $(1) | tr a-z A-Z)
 
 HANDOFF_WALKER = $(HANDOFF)/jloc_walker
 HANDOFF_TOP = $(HANDOFF)/jloc_top
+# each level's view script and the folder of the constraints, which a speed grade sets to its own
+HANDOFF_WALKER_VIEWS ?= flow/walker/views.tcl
+HANDOFF_TOP_VIEWS ?= flow/top/views.tcl
+HANDOFF_SDC_DIR ?= constraints
 $(HANDOFF)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 
 # final layouts
@@ -40,13 +44,13 @@ $(HANDOFF_TOP)/final.sig: $(call missing,$(TOP_FINAL)) FORCE
 # database in a work folder, so that the flow's build stays untouched.
 HANDOFF_WALKER_ENV = $(HANDOFF_KIT_ENV) DESIGN=jloc_walker RESULTS=$(HANDOFF_WORK)/jloc_walker SDC_FILE=$(WALKER_SDC)
 
-$(HANDOFF_WALKER)/views_%.sig: $(HANDOFF_WALKER)/final.sig flow/walker/views.tcl FORCE
+$(HANDOFF_WALKER)/views_%.sig: $(HANDOFF_WALKER)/final.sig $(HANDOFF_WALKER_VIEWS) FORCE
 	@$(call signature,$(filter-out FORCE,$^) $(WALKER_COMMON),$(HANDOFF_WALKER_ENV) $*)
 $(HANDOFF_WALKER)/jloc_walker_%.lib: $(HANDOFF_WALKER)/views_%.sig
 	@mkdir -p $(HANDOFF_WORK)/jloc_walker $(HANDOFF_LOGS)
 	ln -sfn $(abspath $(WALKER)/7_final.odb) $(HANDOFF_WORK)/jloc_walker/7_final.odb
 	$(HANDOFF_WALKER_ENV) VIEW_CORNER=$* CORNERS=$* \
-		$(call run_pnr,flow/walker/views.tcl,$(HANDOFF_LOGS)/jloc_walker_views_$*.log)
+		$(call run_pnr,$(HANDOFF_WALKER_VIEWS),$(HANDOFF_LOGS)/jloc_walker_views_$*.log)
 	mv $(HANDOFF_WORK)/jloc_walker/jloc_walker_$*.lib $@
 	$(if $(filter slow,$*),mv $(HANDOFF_WORK)/jloc_walker/jloc_walker.lef $(@D)/)
 $(HANDOFF_WALKER)/jloc_walker.lef: $(HANDOFF_WALKER)/jloc_walker_slow.lib ;
@@ -57,14 +61,14 @@ HANDOFF_TOP_ENV = $(HANDOFF_KIT_ENV) DESIGN=jloc_top RESULTS=$(HANDOFF_WORK)/jlo
 	WALKER_LEF=$(HANDOFF_WALKER)/jloc_walker.lef
 
 $(HANDOFF_TOP)/views_%.sig: $(HANDOFF_TOP)/final.sig $(HANDOFF_WALKER)/jloc_walker.lef $(HANDOFF_WALKER)/jloc_walker_%.lib \
-		$(HANDOFF_TOP)/jloc_top_%.spef flow/top/views.tcl FORCE
+		$(HANDOFF_TOP)/jloc_top_%.spef $(HANDOFF_TOP_VIEWS) FORCE
 	@$(call signature,$(filter-out FORCE,$^) $(TOP_COMMON),$(HANDOFF_TOP_ENV) $*)
 $(HANDOFF_TOP)/jloc_top_%.lib: $(HANDOFF_TOP)/views_%.sig
 	@mkdir -p $(HANDOFF_WORK)/jloc_top $(HANDOFF_LOGS)
 	ln -sfn $(abspath $(TOP)/7_final.odb) $(HANDOFF_WORK)/jloc_top/7_final.odb
 	$(HANDOFF_TOP_ENV) WALKER_LIB=$(HANDOFF_WALKER)/jloc_walker_$*.lib VIEW_SPEF=$(HANDOFF_TOP)/jloc_top_$*.spef \
 		VIEW_CORNER=$* CORNERS=$* \
-		$(call run_pnr,flow/top/views.tcl,$(HANDOFF_LOGS)/jloc_top_views_$*.log)
+		$(call run_pnr,$(HANDOFF_TOP_VIEWS),$(HANDOFF_LOGS)/jloc_top_views_$*.log)
 	mv $(HANDOFF_WORK)/jloc_top/jloc_top_$*.lib $@
 	$(if $(filter slow,$*),mv $(HANDOFF_WORK)/jloc_top/jloc_top.lef $(@D)/)
 $(HANDOFF_TOP)/jloc_top.lef: $(HANDOFF_TOP)/jloc_top_slow.lib ;
@@ -92,7 +96,7 @@ endef
 
 define handoff_sdc_rules
 $(HANDOFF)/$(1)/sdc_$(2).sig: $(HANDOFF)/$(1)/final.sig $(call handoff_spefs,$(1)) $(HANDOFF_SDC_BLOCK_$(1)) \
-		scripts/handoff_sdc.tcl flow/lib/setup.tcl constraints/clocks.sdc constraints/$(1).sdc /opt/signoff/sdc.tcl FORCE
+		scripts/handoff_sdc.tcl flow/lib/setup.tcl $(HANDOFF_SDC_DIR)/clocks.sdc $(HANDOFF_SDC_DIR)/$(1).sdc /opt/signoff/sdc.tcl FORCE
 	@$$(call signature,$$(filter-out FORCE,$$^),$(HANDOFF_SDC_ENV_$(1)) $(2))
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(HANDOFF)/$(1)/sdc_$(2).sig
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)/$(1)

@@ -54,6 +54,7 @@ step walker-early make ci-walker-early
 step walker-floorplan make check-floorplan-walker
 step top-early make ci-top-early-box
 step top-floorplan make ci-top-floorplan
+step 1ghz-walker make ci-1ghz-walker
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -61,6 +61,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 global_placement -incremental -timing_driven -density $place_density
 
+# spare cells
+# Hold buffers about double the top's cells after this point, so 1.75% now is
+# about 1% of the final cells.
+source [file join [file dirname [info script]] .. lib spares.tcl]
+add_spares $results/spares.rpt 0.0175
+
 # repair and legal placement
 pin_stage_release
 estimate_parasitics -placement
@@ -75,6 +81,7 @@ free_low_vt
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+write_spares_report $results/spares.rpt
 pin_stage_report $results/3_place_pins.rpt
 
 # checks and reports

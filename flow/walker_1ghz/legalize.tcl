@@ -4,6 +4,13 @@ source flow/walker_1ghz/setup.tcl
 load_step $results/3_1_gplace.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# spare cells
+# Added here rather than in global placement, so that the netlist of that stage,
+# which equivalence compares, holds none. Repair, the tree and hold buffers add a
+# quarter to the cell count, so 1.25% now is about 1% of the final cells.
+source flow/lib/spares.tcl
+add_spares $results/spares.rpt 0.0125
+
 estimate_parasitics -placement
 
 # regular threshold first
@@ -23,6 +30,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+write_spares_report $results/spares.rpt
 
 # results
 estimate_parasitics -placement

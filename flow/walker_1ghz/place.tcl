@@ -4,6 +4,7 @@ source flow/walker_1ghz/setup.tcl
 load_step $results/2_floorplan.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+bar_low_vt
 global_placement -timing_driven -routability_driven -density 0.62
 
 # scan chains
