@@ -8,8 +8,9 @@ as built, DR-30 to DR-36 from a review of the region clock gates (*Specification
 their RTL by a reviewer who had no part in them, given the change and the specification, and DR-37 to DR-39 from a
 second such review of the event-driven reorder and sample region and the gates on request and sample catch registers,
 DR-40 to DR-43 from a third such review of the walker's root gate shutting at the edge on which the last walk leaves
-W5, and DR-44 to DR-50 from a review of release 1.1's miss limit and its ECO plan, made before the patch by a reviewer who
-had no part in either. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
+W5, DR-44 to DR-50 from a review of release 1.1's miss limit and its ECO plan, made before the patch by a reviewer who
+had no part in either, and DR-51 to DR-62 from a review of the 1.0 GHz grade's plan (*Specification*, section 1.0 GHz
+grade) by a reviewer who had no part in it, made on the plan and the first trial layouts. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
 their outcome.
 
 Bench runs are named by their ``+test=`` argument, and each of the eleven sign-off runs passes in both simulators that the
@@ -433,3 +434,84 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
        so no keep entry was needed.
      - SIGNOFF PASS of both ECO configurations; four-state, netlist MBIST and scan shift pass on the 1.1 netlists (runs
        record *Release 1.1 ECO*).
+   * - DR-51
+     - The walker's budgets of 0.6 ns were set as 60% of the period, but wire does not shrink with the clock. Estimated
+       from the plan's 800 MHz figures, the top's side of return byte 63 into walker 0 would take 670 ps and of
+       ``mbist_en`` to walker 3 about 740 ps, so a walker that used its whole allowance would pass alone and fail flat.
+     - major, specification and configuration
+     - The budgets are now derived from the flat paths of the grade's layouts (``make walker-budgets-1ghz``): the top's
+       side takes at most 561.6 ps into a walker and 577.7 ps out of one at SS, so 0.6 ns each way covers every core
+       port, ``mbist_en`` and ``core_rst_n`` included.
+     - ``make walker-budgets-1ghz`` passes and fails as it must with budgets of 500 ps; flat timing at 1.0 ns.
+   * - DR-52
+     - The interface's limits count core cycles, so at 1.0 GHz the fabric's maximum response time, the quiet window and
+       the response window are 20% shorter in time. A fabric that keeps 1.25 us would see late fills dropped and walks
+       never finish.
+     - major, specification
+     - *Integration notes*, section The 1.0 GHz grade, gives every cycle-based rule in nanoseconds for both grades and
+       states the fabric's maximum response time of 1.0 us as a requirement.
+     - None by simulation beyond the bench's own fabric, which keeps 1,000 cycles.
+   * - DR-53
+     - Runs ``misses`` and ``miss_limit`` hold fills across a ring counter read of about 750 ns, which takes 1,065 and
+       1,142 core cycles at 1.0 ns against the bench fabric's limit of 1,000.
+     - major, tests
+     - The bench is locked for this release, so both runs stay in signoff/pending with their figures. The design's
+       part was traced: one request per walker, every other walk merged, the late fill dropped as specified. Both runs
+       pass at 1.0 ns with the fills released before the counter read, in a scratch copy of the bench only.
+     - Sign-off bench of both grade levels: 14 of 16 items pass, the two runs fail as listed; they pass from 1.095 ns
+       and 1.2325 ns.
+   * - DR-54
+     - Sign-off's power and drop analysis could not find the workload run under the name given.
+     - major, configuration
+     - Both grade configurations name the run as sign-off lists it, ``test=workload,period_ns=1.0``.
+     - Sign-off ``power`` and ``ir`` of both grade levels.
+   * - DR-55
+     - Low-threshold cells entered at global placement (1,570 LVT and 741 SLVT in the walker), so the RVT-only figure
+       was not one, and 713 of 738 walker clock gates and 898 of 910 top clock gates became low-threshold at the tree.
+     - major, flow
+     - Global placement now keeps to RVT, and clock gates are barred from low threshold in every stage. The walker's
+       RVT-only placement gives +17.0 ps at SS, and every clock gate of both levels is RVT.
+     - Stage logs of the grade's final runs; sign-off hold at FF.
+   * - DR-56
+     - One walker stood at 44.6% of full load against 45% at 800 MHz, which leaves about 0.19 mW for the leakage of
+       low-threshold cells at 1.0 GHz.
+     - major, specification
+     - Low-threshold cells only on failing paths and none in the clock network (DR-55). The ratio is measured on the
+       grade's final layouts.
+     - ``make own-checks-1ghz`` (measure-power).
+   * - DR-57
+     - The top's fabric inputs spend most of their inside budget in hold buffers, 13 on the worst path.
+     - minor, flow
+     - Not changed in this release. The top's setup on the ``mem_*`` ports passes sign-off at 1.0 GHz.
+     - Top sign-off ``slack``.
+   * - DR-58
+     - The tree targets were not derived and differed between the plan and the check, and the top had none.
+     - minor, specification and tests
+     - One set of targets, derived from the measured trees with about 15 ps to spare, in the plan and in the check:
+       walker 350 ps and 40 ps, top 760 ps and 60 ps.
+     - ``make measure-clock`` with the grade's settings, and its negative with a 1 ps target.
+   * - DR-59
+     - A spare flop with a tied clock is an unclocked register, and one off the scan chains breaks the chain rule.
+     - minor, specification
+     - Spare flops are left out, and the plan says why.
+     - ``make check-spares`` on both levels and its negative; sign-off ``constrained`` and ``equiv`` with the spares in.
+   * - DR-60
+     - The pin check compares the grade walker with the 800 MHz build, not release 1.0, and the top's ports are not
+       compared.
+     - minor, tests
+     - In a clean build the 800 MHz build is release 1.0. The top's pins are compared too.
+     - ``make check-lef-pins-1ghz`` and its negative.
+   * - DR-61
+     - The test inputs' multicycle of 8 in the top's flow mode also reaches ring-clock captures, and the scan output
+       comment's figures did not add up.
+     - note, constraints
+     - Flow mode only, where it is tighter than the 10 ns shift cycle on the core clock; sign-off holds both inputs by
+       case analysis. The scan output path passes sign-off at 1.0 ns.
+     - Sign-off ``exceptions`` and ``slack``.
+   * - DR-62
+     - The drop split is right (0.9% + 1.5% = 2.4% at full load), but the own check applies the level limits at
+       1.25 times full load while the plan and sign-off apply them at full load.
+     - note, specification
+     - The own check keeps the specification's bar, 3% per rail summed over the levels at 1.25 times full load. Sign-off
+       judges each level at full load.
+     - Sign-off ``ir`` of both levels and ``make measure-ir`` with the grade's settings.

@@ -584,6 +584,62 @@ each one back without a failure (runs record *Release 1.0*), and so did the one 
 ECO*).
 
 
+The 1.0 GHz grade
+-----------------
+
+Release 2.0 is the same block with the core clock at 1.0 GHz, for a memory fabric at 8.0 Gb/s divided by eight. It
+keeps release 1.0's outlines, pins, pin order, macro places, supply pins and keep-outs, so the chip's floorplan, grid
+hookup and routing take it without change, and only the views below differ from release 1.1's.
+
+- **Clock.** ``core_clk`` runs at 1.0 GHz in ``func`` and ``bist``, and ``ring_clk`` and the scan shift clock stay at
+  100 MHz.
+- **Timing views.** Each grade has its own Liberty files. The grade's are written in ``build/1ghz/handoff/`` by
+  ``make handoff`` (target ``handoff-1ghz``), beside release 1.1's, with the same names. The abstract's pins are release
+  1.0's (``make check-lef-pins-1ghz`` compares them), so the LEF of either grade serves the chip's floorplan.
+- **GDS and netlists.** Both levels are laid out anew, so the GDS, netlists and parasitics are the grade's own. The
+  grade's cells include low- and super-low-threshold cells, whose implant layers the GDS carries, and spare gates.
+- **Fabric budgets.** The outside delays that the block allows its partners keep their share of the period: 400 ps
+  for a fabric input, 440 ps for a fabric output and 520 ps each way for the links, against 500, 550 and 650 ps at
+  800 MHz. The fabric's and the links' own paths must meet these.
+- **Limits counted in core cycles.** Every rule of *Interface* that counts core cycles keeps its count, so it is 20%
+  shorter in time. The table gives them in nanoseconds for both grades. A fabric whose maximum response time is fixed
+  in nanoseconds above 1.0 us cannot serve the 1.0 GHz grade: a later response falls outside the channel's response
+  window and is dropped, and the walks parked on it never finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - rule
+     - core cycles
+     - 800 MHz
+     - 1.0 GHz
+   * - fabric's maximum response time
+     - 1,000
+     - 1.25 us
+     - 1.0 us
+   * - quiet window after a core reset, and a channel's response window
+     - 1,024
+     - 1.28 us
+     - 1.024 us
+   * - partners' reset releases apart, at most
+     - 8
+     - 10 ns
+     - 8 ns
+   * - first credit after a receiver's release
+     - 16
+     - 20 ns
+     - 16 ns
+
+The workload run counts the fabric's round trip in core cycles: every line response comes 200 core cycles after its
+request and every sample response 80 cycles after. At 1.0 GHz these are 200 and 80 ns, 20% shorter than at 800 MHz, so
+the grade's steps per 1,000 cycles (the full-load figure) assume a fabric that is 20% faster in time. Full load has every
+walk hitting, so the figure does not depend on the round trip. A walker's sustained miss rate is its miss entries per
+round trip. If the round trip stays at 250 ns, as at 800 MHz, it is 250 cycles at 1.0 GHz, and a walker with 24 entries
+sustains 24 / 250 = 0.096 misses per cycle, 96 million per second, which is exactly its rate at 800 MHz (24 / 200 cycles
+= 0.12 per cycle at 800 MHz). Miss-bound traffic therefore gains nothing from the faster clock, and hit traffic gains
+the full 25%.
+
 What is not signed off or only estimated
 ----------------------------------------
 

@@ -909,8 +909,8 @@ RTL
 
 The grade uses release 1.1's RTL without change. The fixed timings stay: the miss-merge lookup and the allocate in one
 cycle, so that back-to-back misses to one bucket merge, and a cache hit from context read to writeback in six cycles.
-The first placement of the walker at 1.0 ns met setup with regular-threshold cells alone (+92.7 ps at SS with ideal
-clocks), so no path called for a pipeline change.
+The walker's placement at 1.0 ns meets setup with regular-threshold cells alone (+17.0 ps at SS with ideal clocks,
+before any low-threshold cell is allowed), so no path called for a pipeline change.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -977,26 +977,55 @@ Clock trees
 ~~~~~~~~~~~
 
 The walker's tree starts at its west-edge clock pin, where the root clock gate sits, and the tree builder balances the
-root gate's subtree, the 712 bank gates' subtrees and the few free-running registers. At 800 MHz the insertion was 321
-to 365 ps at SS, about eight buffer stages. Each stage of the builder's tree is a binary split, so its depth follows from
-the number of leaf clusters rather than from the die's size. We tried stronger buffers (BUFx12f and BUFx16f only), larger
-leaf clusters (32 and 48 sinks) and a list without the weakest buffer. None made the tree shorter (latest clock pin 339
-to 366 ps against 368 ps for the 800 MHz settings), and each lost 15 to 46 ps of setup slack after the tree, so the grade
-keeps the 800 MHz tree settings. The target for the walker is an insertion delay of at most 360 ps and a skew of at
-most 40 ps at SS, OCV derates off.
+root gate's subtree, the 738 bank gates' subtrees and the few free-running registers. At 800 MHz the insertion was 321
+to 365 ps at SS, about eight buffer stages with under 35 ps of wire, so the depth comes from the builder's binary splits
+over about 200 leaf clusters rather than from the die's size. On the first grade placement we tried stronger buffers
+(BUFx12f and BUFx16f only), larger leaf clusters (32 sinks within 25 um, and 48 within 40 um) and a list without the
+weakest buffer. The latest clock pin after the tree moved from 368 ps with the 800 MHz settings to between 339 and
+366 ps, and every variant lost 15 to 46 ps of setup slack after the tree (clustering 32 sinks lost the most), because
+stronger leaf drivers load the gated branches more. The grade keeps the 800 MHz tree settings and RVT clock gates and
+buffers.
 
-The top's tree is a trunk from the west-edge clock pin along the band to the four walkers' clock pins and to the pin stage
-registers along the south edge. Its registers are balanced to each walker's pin plus the walker's own insertion delay, as
-the walker's timing view gives it, so that a top register and a walker edge register on one path see the same edge.
+The top's tree is a trunk from the west-edge clock pin along the band to the four walkers' clock pins and to the pin
+stage registers along the south edge. Its registers are balanced to each walker's pin plus the walker's own insertion
+delay, as the walker's timing view gives it, so that a top register and a walker edge register on one path see the same
+edge. The trunk reaches the walkers' pins at about 370 to 400 ps, and the walker adds its own 305 to 340 ps.
+
+The targets, at SS with the OCV derates off and measured on the final netlists with sign-off's parasitics
+(``make measure-clock`` with the grade's settings), follow from these figures with about 15 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - level
+     - insertion delay, latest register
+     - skew between registers
+   * - walker, ``core_clk``
+     - 350 ps
+     - 40 ps
+   * - top, ``core_clk``
+     - 760 ps
+     - 60 ps
+
+Sign-off also bounds the spread of the port registers' clock arrival to 5% of the period, 50 ps.
 
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry spare gates for later metal-only ECOs, about 1% of the standard cells, in one group per unit placed
-beside that unit's cells. A group holds inverters, NAND2, NOR2, AOI21, OAI21, a two-input multiplexer function and a
-flop, all RVT, with their inputs on a tie cell and their outputs open. The spares are placed after global placement and
-legalized with the rest. A report lists each spare with its master, unit and place, and ``make check-spares-1ghz``
-checks the final layouts against it.
+Both levels carry spare gates for later metal-only ECOs, about 1% of the standard cells. A group holds two each of
+INVx1, NAND2x1, NOR2x1 and AO22x1 and one each of AOI21x1 and OAI21x1, all RVT, with every input on one tie-low cell
+and the outputs open. The kit has no 2:1 multiplexer, so an AO22 with one of the inverters on its select stands in for
+one. Every unit with at least ten named cells gets a group placed at its cells' centroid, and the rest of the groups are
+shared out by the units' sizes and spread along them. The groups go in after global placement (at the start of the
+walker's placement repair, so that the netlist that CI's equivalence run compares holds none) and are legalized with
+the rest. They carry a dont-touch, so that repair leaves them. The walker gets 26 groups (260 gates, 0.95% of its
+final standard cells) and the top 53 (530 gates, 0.97%).
+
+We leave spare flops out. With its clock on a tie cell a flop is an unclocked register, which the flow's constraint
+check rejects and sign-off's constraint check would too. A spare flop on a gated leaf would draw clock power, and one on
+no scan chain would break the chain rule. A report lists each spare with its master, unit and place, and
+``make check-spares`` checks a level's final DEF and netlist against it.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -253,3 +253,19 @@ walker-budgets-1ghz:
 	! $(G1_BUDGETS) BUDGET_INPUT_PS=500 BUDGET_OUTPUT_PS=500 $(OPENSTA) -no_init -no_splash -exit scripts/walker_budgets.tcl \
 		> $(G1)/checks/walker_budgets_negative.log 2>&1
 	grep -E '^FAIL  SS: the walker.s (input|output) budget of 500 ps is short' $(G1)/checks/walker_budgets_negative.log
+
+# sign-off of both grade levels, the walker first, since the top's levels check reads its run
+.PHONY: signoff-walker-1ghz signoff-top-1ghz
+signoff-walker-1ghz: g1-walker-gds g1-walker-views
+	signoff run signoff/jloc_walker_1ghz.toml -j 8 $(SIGNOFF_FLAGS)
+signoff-top-1ghz: g1-top-gds
+	signoff run signoff/jloc_top_1ghz.toml -j 8 $(SIGNOFF_FLAGS)
+
+# the grade alone: both levels to GDS, sign-off of each, then the own checks
+.PHONY: signoff-1ghz
+signoff-1ghz:
+	status=0; \
+	$(MAKE) signoff-walker-1ghz || status=1; \
+	$(MAKE) signoff-top-1ghz || status=1; \
+	$(MAKE) own-checks-1ghz || status=1; \
+	exit $$status
