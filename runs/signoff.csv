@@ -33,6 +33,40 @@ jloc_top,setup_slack_ns,0.032679
 jloc_top,synth_cells,17771
 jloc_top,timed_endpoints,53841
 jloc_top,wire_length_um,1.0369e+06
+jloc_top_1ghz,bench_cycles,57594
+jloc_top_1ghz,bench_idle_cycles,4000
+jloc_top_1ghz,bench_idle_end_ns,26880
+jloc_top_1ghz,bench_idle_start_ns,22880
+jloc_top_1ghz,bench_lf_only_steps_per_kcycle,3590
+jloc_top_1ghz,bench_lf_steps_per_kcycle,3824
+jloc_top_1ghz,bench_one_walker_busy_steps_per_kcycle,1000
+jloc_top_1ghz,bench_one_walker_end_ns,8592
+jloc_top_1ghz,bench_one_walker_index,0
+jloc_top_1ghz,bench_one_walker_other_steps_per_kcycle,33
+jloc_top_1ghz,bench_one_walker_rows_per_kcycle,133
+jloc_top_1ghz,bench_one_walker_start_ns,4592
+jloc_top_1ghz,bench_positions_per_kcycle,226
+jloc_top_1ghz,bench_short_positions_per_kcycle,998
+jloc_top_1ghz,bench_walker0_steps_per_kcycle,959
+jloc_top_1ghz,bench_walker1_steps_per_kcycle,965
+jloc_top_1ghz,bench_walker2_steps_per_kcycle,940
+jloc_top_1ghz,bench_walker3_steps_per_kcycle,958
+jloc_top_1ghz,bench_window_cycles,12000
+jloc_top_1ghz,bench_window_end_ns,45816
+jloc_top_1ghz,bench_window_start_ns,33816
+jloc_top_1ghz,cell_area_um2,6946.44
+jloc_top_1ghz,core_area_um2,119276
+jloc_top_1ghz,die_area_um2,121039
+jloc_top_1ghz,excepted_endpoints,684
+jloc_top_1ghz,exceptions,10
+jloc_top_1ghz,hold_slack_ns,0.007905
+jloc_top_1ghz,max_delays_ns,1
+jloc_top_1ghz,period_ns,1
+jloc_top_1ghz,power_mw,124.959
+jloc_top_1ghz,setup_slack_ns,0.017113
+jloc_top_1ghz,synth_cells,18181
+jloc_top_1ghz,timed_endpoints,53841
+jloc_top_1ghz,wire_length_um,1.04164e+06
 jloc_top_eco1,bench_cycles,57410
 jloc_top_eco1,bench_idle_cycles,4000
 jloc_top_eco1,bench_idle_end_ns,29467.5
@@ -121,6 +155,40 @@ jloc_walker,setup_slack_ns,0.08173
 jloc_walker,synth_cells,20021
 jloc_walker,timed_endpoints,36102
 jloc_walker,wire_length_um,197248
+jloc_walker_1ghz,bench_cycles,57594
+jloc_walker_1ghz,bench_idle_cycles,4000
+jloc_walker_1ghz,bench_idle_end_ns,26880
+jloc_walker_1ghz,bench_idle_start_ns,22880
+jloc_walker_1ghz,bench_lf_only_steps_per_kcycle,3590
+jloc_walker_1ghz,bench_lf_steps_per_kcycle,3824
+jloc_walker_1ghz,bench_one_walker_busy_steps_per_kcycle,1000
+jloc_walker_1ghz,bench_one_walker_end_ns,8592
+jloc_walker_1ghz,bench_one_walker_index,0
+jloc_walker_1ghz,bench_one_walker_other_steps_per_kcycle,33
+jloc_walker_1ghz,bench_one_walker_rows_per_kcycle,133
+jloc_walker_1ghz,bench_one_walker_start_ns,4592
+jloc_walker_1ghz,bench_positions_per_kcycle,226
+jloc_walker_1ghz,bench_short_positions_per_kcycle,998
+jloc_walker_1ghz,bench_walker0_steps_per_kcycle,959
+jloc_walker_1ghz,bench_walker1_steps_per_kcycle,965
+jloc_walker_1ghz,bench_walker2_steps_per_kcycle,940
+jloc_walker_1ghz,bench_walker3_steps_per_kcycle,958
+jloc_walker_1ghz,bench_window_cycles,12000
+jloc_walker_1ghz,bench_window_end_ns,45816
+jloc_walker_1ghz,bench_window_start_ns,33816
+jloc_walker_1ghz,cell_area_um2,4192.9
+jloc_walker_1ghz,core_area_um2,14580
+jloc_walker_1ghz,die_area_um2,15109.5
+jloc_walker_1ghz,excepted_endpoints,654
+jloc_walker_1ghz,exceptions,8
+jloc_walker_1ghz,hold_slack_ns,0.010242
+jloc_walker_1ghz,max_delays_ns,1
+jloc_walker_1ghz,period_ns,1
+jloc_walker_1ghz,power_mw,28.1798
+jloc_walker_1ghz,setup_slack_ns,0.038717
+jloc_walker_1ghz,synth_cells,20206
+jloc_walker_1ghz,timed_endpoints,36186
+jloc_walker_1ghz,wire_length_um,203853
 jloc_walker_eco1,bench_cycles,57410
 jloc_walker_eco1,bench_idle_cycles,4000
 jloc_walker_eco1,bench_idle_end_ns,29467.5
