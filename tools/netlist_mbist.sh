@@ -34,6 +34,9 @@ netlist_list() {
     echo "-v $kit/asap7sc7p5t_$group.v"
   done
   echo "-v $kit/empty.v"
+  for model in ${CELL_MODELS:-}; do
+    echo "-v $model"
+  done
   ls macros/*.v
   printf '%s\n' "$@"
   echo rtl/jloc_pkg.sv

@@ -7,6 +7,7 @@
 #   DUMP_LIST   file list of the run that is dumped (RTL or netlists, with scripts/power_window.sv)
 #   OUT         prefix of OUT.probe.log, OUT.log, OUT.vcd and OUT.window
 # DUMP_NETLIST=1 dumps only the nets of the top and the partitions, for netlists.
+# PERIOD_NS sets the core clock of both runs (+period_ns), else the testbench's own.
 # The dumped run must print the same window as the probe, and both must pass.
 set -eu
 
@@ -57,9 +58,14 @@ figure() {
   echo "$value"
 }
 
+period_option=
+if [ -n "${PERIOD_NS:-}" ]; then
+  period_option=+period_ns=$PERIOD_NS
+fi
+
 # probe run
 # The window comes from a quick run first, because the dump has to start at its beginning.
-"$SIM_TOOL" sim -f "$probe_list" --top jloc_tb +test="$test_name" --threads "$SIM_THREADS" -nospecify \
+"$SIM_TOOL" sim -f "$probe_list" --top jloc_tb +test="$test_name" $period_option --threads "$SIM_THREADS" -nospecify \
   > "$out.probe.log" 2>&1 || { tail -20 "$out.probe.log" >&2; echo "FAIL  probe run of $test_name" >&2; exit 1; }
 check_run "$out.probe.log"
 from_ns=$(figure "$out.probe.log" "${window}_start_ns")
@@ -71,7 +77,7 @@ if [ "${DUMP_NETLIST:-0}" = 1 ]; then
   netlist_option=+dump_netlist
 fi
 rm -f "$out.full.vcd" "$out.vcd"
-"$SIM_TOOL" sim -f "$dump_list" --top power_window +test="$test_name" --threads "$SIM_THREADS" -nospecify \
+"$SIM_TOOL" sim -f "$dump_list" --top power_window +test="$test_name" $period_option --threads "$SIM_THREADS" -nospecify \
   +dump_from_ns="$from_ns" +dump_to_ns="$to_ns" +dump_file="$out.full.vcd" $netlist_option \
   > "$out.log" 2>&1 || { tail -20 "$out.log" >&2; echo "FAIL  dumped run of $test_name" >&2; exit 1; }
 check_run "$out.log"

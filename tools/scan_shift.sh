@@ -28,6 +28,9 @@ netlist_list() {
     echo "-v $kit/asap7sc7p5t_$group.v"
   done
   echo "-v $kit/empty.v"
+  for model in ${CELL_MODELS:-}; do
+    echo "-v $model"
+  done
   ls macros/*.v
   printf '%s\n' "$@"
   echo rtl/jloc_pkg.sv
@@ -41,8 +44,13 @@ trace() {
   shift 2
   local report_file
   report_file=$(dirname "$1")/scan_chains.txt
+  # A report named in WALKER_SCAN_REPORT or TOP_SCAN_REPORT is always read, so a missing one fails the trace.
+  local given=
+  [ "$name" = walker ] && given=${WALKER_SCAN_REPORT:-}
+  [ "$name" = top ] && given=${TOP_SCAN_REPORT:-}
+  [ -n "$given" ] && report_file=$given
   local options=(--top "$top" --memory "$work/$name.hex" --list "$work/$name.members")
-  [ -f "$report_file" ] && options+=(--report "$report_file")
+  [ -f "$report_file" ] || [ -n "$given" ] && options+=(--report "$report_file")
   if python3 scripts/scan_chains.py "${options[@]}" "$@" > "$work/$name.trace" 2>&1; then
     report PASS "${name}_trace" "$(grep -c '^chain ' "$work/$name.trace") chains traced$([ -f "$report_file" ] && echo ", as the stitching report gives")"
     return 0
