@@ -9,7 +9,7 @@ help:
 	@echo "make model-check     reference model self-test and generated cases"
 	@echo "make bench           every testbench run in both simulators"
 	@echo "make ci              what .ci/run runs"
-	@echo "make signoff         release 1.0 to GDS, the 1.1 ECO, sign-off of all four configurations, own checks of 1.1"
+	@echo "make signoff         release 1.0 to GDS, the 1.1 ECO and the 1.0 GHz grade, sign-off of all six configurations, own checks"
 	@echo "make walker-place    walker through placement (see flow/flow.mk for every stage)"
 	@echo "make top-place       top through placement (see flow/top.mk)"
 
@@ -37,7 +37,8 @@ ci-top-early-box:
 	signoff run signoff/jloc_top.toml --early $(CI_TOP)/synth.v -j 4 --out $(BUILD_DIR)/signoff/ci_top_early
 
 # Whole sign-off: each level of release 1.0 from its sources to GDS, the release 1.1 ECO on those databases, the
-# sign-off command on all four configurations one at a time, then the project's own checks on the 1.1 layouts.
+# 1.0 GHz grade of 1.1 from its sources, the sign-off command on all six configurations one at a time, and the
+# project's own checks on the 1.1 and the grade's layouts.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
@@ -46,6 +47,9 @@ signoff:
 	$(MAKE) signoff-walker-eco1 || status=1; \
 	$(MAKE) signoff-top-eco1 || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) signoff-walker-1ghz || status=1; \
+	$(MAKE) signoff-top-1ghz || status=1; \
+	$(MAKE) own-checks-1ghz || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record after a change that moves its figures.
@@ -71,4 +75,5 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/1ghz.mk
+include flow/1ghz_checks.mk
 include flow/spares.mk

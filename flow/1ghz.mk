@@ -220,7 +220,7 @@ g1-top-final: $(G1_TOP)/jloc_top.def
 g1-top-gds: $(G1_TOP)/jloc_top.gds
 g1-top-picture:
 	$(MAKE) top-picture TOP_PICTURE_DEF=$(G1_TOP)/jloc_top.def TOP_PICTURE_WALKER_LEF=$(G1_TOP_WALKER)/jloc_walker.lef \
-	  TOP_PICTURE=$(G1_TOP)/jloc_top.png
+	  TOP_PICTURE=$(G1_TOP)/jloc_top.png CELL_LEFS="$(G1_CELL_LEFS)"
 
 # CI: the grade's walker through placement, sign-off's early checks on it, and equivalence of
 # its netlist after global placement with the grade's synthesis

@@ -20,6 +20,8 @@ MEASURE_TOP_DEF ?= $(MEASURE_TOP)/jloc_top.def
 MEASURE_WALKER_LEF ?= $(MEASURE_WALKER)/jloc_walker.lef
 MEASURE_WALKER_NETLIST ?= $(WALKER_SIGNOFF)/layout/final.v
 MEASURE_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+MEASURE_WALKER_SDC ?= constraints/jloc_walker.sdc
+MEASURE_TOP_SDC ?= constraints/jloc_top.sdc
 PARTITIONS = u_walker0 u_walker1 u_walker2 u_walker3
 
 # kit views, every threshold flavour so that any netlist links
@@ -76,23 +78,25 @@ $(MEASURE)/sim/cells_%.v: $(MEASURE_CELL_MODELS)
 	awk '/^primitive/,/^endprimitive/ {next} {print}' $(filter %.v,$(filter-out %/empty.v,$^)) \
 		| sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$*/' > $@
 
-$(MEASURE)/sim/rtl.f: designs/jloc_top.json $(MEASURE_CELL_MODELS)
+$(MEASURE)/sim/rtl.f: $(MEASURE_DESIGN) $(MEASURE_CELL_MODELS)
 	@mkdir -p $(@D)
 	printf -- '-v %s\n' $(MEASURE_CELL_MODELS) > $@
 	printf '%s\n' $(MEASURE_RTL) $(MEASURE_BENCH) >> $@
 
-$(MEASURE)/sim/netlist.f: designs/jloc_top.json $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v
+$(MEASURE)/sim/netlist.f: $(MEASURE_DESIGN) $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v
 	printf -- '-v %s\n' $(MEASURE_CELL_MODELS) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v > $@
 	printf '%s\n' scripts/power_window.sv $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE_MACRO_MODELS) \
 		$(MEASURE_BENCH_ONLY) >> $@
 
 # activity of each window on the netlists, with each net also named at its driving pin
+# MEASURE_PERIOD_NS runs the windows at another core clock period than the testbench's own 1.25 ns.
+MEASURE_PERIOD_NS ?=
 window_workload = window
 window_idle = idle
 window_one_walker = one_walker
 MEASURE_WINDOWS = workload idle one_walker
 $(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).vcd): $(MEASURE)/power/%.vcd: $(MEASURE)/sim/rtl.f $(MEASURE)/sim/netlist.f scripts/power_window.sv scripts/vcd_window.py
-	DUMP_NETLIST=1 SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(MEASURE_THREADS) \
+	$(if $(MEASURE_PERIOD_NS),PERIOD_NS=$(MEASURE_PERIOD_NS) )DUMP_NETLIST=1 SIM_TOOL=$(SIM_TOOL) SIM_THREADS=$(MEASURE_THREADS) \
 		tools/power_sim.sh $* $(window_$*) $(MEASURE)/sim/rtl.f $(MEASURE)/sim/netlist.f $(MEASURE)/power/$*
 
 $(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).pins.vcd): $(MEASURE)/power/%.pins.vcd: $(MEASURE)/power/%.vcd scripts/vcd_pins.py
@@ -104,7 +108,7 @@ $(foreach window,$(MEASURE_WINDOWS),$(MEASURE)/power/$(window).pins.vcd): $(MEAS
 MEASURE_SPEF_TOP ?= $(or $(wildcard $(TOP_SIGNOFF)/parasitics/TT.spef),none)
 MEASURE_SPEF_WALKER ?= $(or $(wildcard $(WALKER_SIGNOFF)/parasitics/TT.spef),none)
 measure-power: $(MEASURE)/power/workload.pins.vcd $(MEASURE)/power/idle.pins.vcd $(MEASURE)/power/one_walker.pins.vcd
-	LIB_FILES="$(call measure_libs,TT)" NETLISTS="$(MEASURE_WALKER_NETLIST) $(MEASURE_TOP_NETLIST)" SDC_FILES=constraints/jloc_top.sdc \
+	LIB_FILES="$(call measure_libs,TT)" NETLISTS="$(MEASURE_WALKER_NETLIST) $(MEASURE_TOP_NETLIST)" SDC_FILES=$(MEASURE_TOP_SDC) \
 	SPEF_TOP=$(MEASURE_SPEF_TOP) SPEF_PARTITION=$(MEASURE_SPEF_WALKER) PARTITION_INSTANCES="$(PARTITIONS)" \
 	VCD_FULL=$(word 1,$^) VCD_IDLE=$(word 2,$^) VCD_ONE_WALKER=$(word 3,$^) \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_power.tcl $(call measure_run,$(MEASURE)/power.log)
@@ -125,13 +129,18 @@ measure-sram-idle: $(MEASURE)/power/idle.vcd $(MEASURE)/power/one_walker.vcd $(M
 # static drop at full load and at 1.25 times it, one map a level and supply net
 # The walker is fed at its supply pins, the top at bumps on a 50 um grid, VDD and VSS on alternate sites.
 # Each walker instance at the top draws the walker's own total from its analysis, scaled alike.
-# The limit is shared out as 0.8% to the walker and 1.6% to the top, of 3% for both.
+# The limit is shared out as 0.8% to the walker and 1.6% to the top, of 3% for both, unless a grade sets its own.
 # Layouts and parasitics both come from sign-off, so that every instance finds its wires.
 MEASURE_SUPPLY_V = 0.7
 MEASURE_IR_WALKER_DEF ?= $(WALKER_SIGNOFF)/layout/final.def
 MEASURE_IR_TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 MEASURE_IR_WALKER_LEF ?= $(MEASURE_TOP)/walker/jloc_walker.lef
 IR_SCALE = 1.25
+IR_LIMIT_PCT ?= 3
+IR_WALKER_LIMIT_PCT ?= 0.8
+IR_TOP_LIMIT_PCT ?= 1.6
+IR_WALKER_MACRO_MW ?= fakeram7_64x256 2.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.8
+IR_TOP_MACRO_MW ?= fakeregfile_128x64 2.0 fakeregfile_64x64 0.8
 IR_LEVELS = jloc_walker jloc_top
 IR_NETS = VDD VSS
 IR_ENV = IR_RC_TCL=$(MEASURE_RC) LIB_FILES="$(call measure_libs,TT)" IR_VCD=$(MEASURE)/power/workload.pins.vcd IR_SUPPLY_V=$(MEASURE_SUPPLY_V) \
@@ -142,23 +151,23 @@ ir_map = $(PYTHON) scripts/ir_map.py --level $(1) --csv $(call ir_csv,$(1),$(IR_
 	--png $(foreach net,$(IR_NETS),$(net)=$(MEASURE)/ir/$(1)-$(net).png) > $(MEASURE)/ir/$(1).txt 2>&1
 measure-ir: $(MEASURE)/power/workload.pins.vcd
 	@mkdir -p $(MEASURE)/ir
-	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS)" IR_DEF=$(MEASURE_IR_WALKER_DEF) IR_SPEF=$(MEASURE_SPEF_WALKER) SDC_FILES=constraints/jloc_walker.sdc \
+	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS)" IR_DEF=$(MEASURE_IR_WALKER_DEF) IR_SPEF=$(MEASURE_SPEF_WALKER) SDC_FILES=$(MEASURE_WALKER_SDC) \
 	IR_VCD_SCOPE=power_window/bench/dut/u_walker0 IR_SOURCE_TYPE=STRAPS IR_OUT=$(MEASURE)/ir/jloc_walker \
-	IR_MACRO_MW="fakeram7_64x256 2.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.8" \
+	IR_MACRO_MW="$(IR_WALKER_MACRO_MW)" \
 		$(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/measure_ir.tcl > $(MEASURE)/ir/jloc_walker.log 2>&1 \
 		|| { grep '^FAIL' $(MEASURE)/ir/jloc_walker.log || tail -20 $(MEASURE)/ir/jloc_walker.log; exit 1; }
 	walker_mw=$$(sed -n 's/^INFO  full load: .*, total \([0-9.]*\) mW$$/\1/p' $(MEASURE)/ir/jloc_walker.log); \
 	test -n "$$walker_mw" || { echo "FAIL  no full-load total in $(MEASURE)/ir/jloc_walker.log"; exit 1; }; \
-	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS) $(MEASURE_IR_WALKER_LEF)" IR_DEF=$(MEASURE_IR_TOP_DEF) IR_SPEF=$(MEASURE_SPEF_TOP) SDC_FILES=constraints/jloc_top.sdc \
+	$(IR_ENV) IR_LEFS="$(MEASURE_LEFS) $(MEASURE_IR_WALKER_LEF)" IR_DEF=$(MEASURE_IR_TOP_DEF) IR_SPEF=$(MEASURE_SPEF_TOP) SDC_FILES=$(MEASURE_TOP_SDC) \
 	IR_VCD_SCOPE=power_window/bench/dut IR_SOURCE_TYPE=BUMPS IR_OUT=$(MEASURE)/ir/jloc_top \
-	IR_MACRO_MW="fakeregfile_128x64 2.0 fakeregfile_64x64 0.8 jloc_walker $$walker_mw" \
+	IR_MACRO_MW="$(IR_TOP_MACRO_MW) jloc_walker $$walker_mw" \
 		$(OPENROAD) -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/measure_ir.tcl > $(MEASURE)/ir/jloc_top.log 2>&1 \
 		|| { grep '^FAIL' $(MEASURE)/ir/jloc_top.log || tail -20 $(MEASURE)/ir/jloc_top.log; exit 1; }
 	@status=0; \
-	$(call ir_map,jloc_walker,0.8) || status=1; \
-	$(call ir_map,jloc_top,1.6) || status=1; \
+	$(call ir_map,jloc_walker,$(IR_WALKER_LIMIT_PCT)) || status=1; \
+	$(call ir_map,jloc_top,$(IR_TOP_LIMIT_PCT)) || status=1; \
 	$(PYTHON) scripts/ir_sum.py --report $(foreach level,$(IR_LEVELS),$(MEASURE)/ir/$(level).txt) --nets $(IR_NETS) --scale $(IR_SCALE) \
-		--supply $(MEASURE_SUPPLY_V) --limit-pct 3 > $(MEASURE)/ir/sum.txt 2>&1 || status=1; \
+		--supply $(MEASURE_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) > $(MEASURE)/ir/sum.txt 2>&1 || status=1; \
 	grep -hE '^(PASS|FAIL|INFO)' $(foreach level,$(IR_LEVELS),$(MEASURE)/ir/$(level).txt) $(MEASURE)/ir/sum.txt; \
 	exit $$status
 
@@ -171,19 +180,28 @@ ir-pictures:
 
 # clock trees of each level alone, at the slow and typical corners, from the final netlists and sign-off's parasitics
 # The top sees each walker through the timing views that its own build took, so a walker's clock pin is a sink of the top's tree.
+# Where the plan's insertion delay and skew targets of a level are set, the core clock is judged against them at
+# CLOCK_TARGET_CORNERS.
 CLOCK_CORNERS ?= SS TT
+CLOCK_TARGET_CORNERS ?= SS
+CLOCK_WALKER_MAX_INSERTION_PS ?=
+CLOCK_WALKER_MAX_SKEW_PS ?=
+CLOCK_TOP_MAX_INSERTION_PS ?=
+CLOCK_TOP_MAX_SKEW_PS ?=
+clock_target = $(if $(CLOCK_$(1)_MAX_$(2)_PS),CLOCK_MAX_$(2)_PS=$(CLOCK_$(1)_MAX_$(2)_PS) )
+clock_targets = $(if $(filter $(2),$(CLOCK_TARGET_CORNERS)),$(call clock_target,$(1),INSERTION)$(call clock_target,$(1),SKEW))
 MEASURE_WALKER_LIB_SS ?= $(MEASURE_TOP)/walker/jloc_walker_slow.lib
 MEASURE_WALKER_LIB_TT ?= $(MEASURE_TOP)/walker/jloc_walker_typical.lib
 measure-clock:
 	@mkdir -p $(MEASURE)/clock
 	@status=0; \
 	$(foreach corner,$(CLOCK_CORNERS),\
-	CLOCK_LEVEL=jloc_walker CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_WALKER_NETLIST) CLOCK_SPEF=$(WALKER_SIGNOFF)/parasitics/$(corner).spef \
-	LIB_FILES="$(call measure_libs,$(corner))" SDC_FILES=constraints/jloc_walker.sdc \
+	$(call clock_targets,WALKER,$(corner))CLOCK_LEVEL=jloc_walker CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_WALKER_NETLIST) CLOCK_SPEF=$(WALKER_SIGNOFF)/parasitics/$(corner).spef \
+	LIB_FILES="$(call measure_libs,$(corner))" SDC_FILES=$(MEASURE_WALKER_SDC) \
 	  $(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(MEASURE)/clock/jloc_walker_$(corner).log 2>&1 || status=1; \
-	CLOCK_LEVEL=jloc_top CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_TOP_NETLIST) CLOCK_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner).spef \
+	$(call clock_targets,TOP,$(corner))CLOCK_LEVEL=jloc_top CLOCK_CORNER=$(corner) CLOCK_NETLIST=$(MEASURE_TOP_NETLIST) CLOCK_SPEF=$(TOP_SIGNOFF)/parasitics/$(corner).spef \
 	LIB_FILES="$(call measure_libs,$(corner))" CLOCK_PARTITION_LIBS=$(MEASURE_WALKER_LIB_$(corner)) CLOCK_PARTITION_MASTERS=jloc_walker \
-	SDC_FILES=constraints/jloc_top.sdc \
+	SDC_FILES=$(MEASURE_TOP_SDC) \
 	  $(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(MEASURE)/clock/jloc_top_$(corner).log 2>&1 || status=1;) \
 	for log in $(foreach corner,$(CLOCK_CORNERS),$(MEASURE)/clock/jloc_walker_$(corner).log $(MEASURE)/clock/jloc_top_$(corner).log); do \
 	  grep -E '^(PASS|FAIL|INFO)' $$log || { echo "FAIL  no result in $$log"; status=1; }; \
@@ -197,7 +215,7 @@ flat-timing:
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
 	FLAT_CORNER=$(corner) FLAT_LIBS="$(call measure_libs,$(corner))" TOP_OUT=$(TOP_SIGNOFF) PARTITION_OUT=$(WALKER_SIGNOFF) \
-	PARTITION_INSTANCES="$(PARTITIONS)" SDC_FILES=constraints/jloc_top.sdc \
+	PARTITION_INSTANCES="$(PARTITIONS)" SDC_FILES=$(MEASURE_TOP_SDC) \
 	  $(OPENSTA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(MEASURE)/flat_$(corner).log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(MEASURE)/flat_$(corner).log || { echo "FAIL  $(corner): no result in $(MEASURE)/flat_$(corner).log"; status=1; }; ) \
 	exit $$status
@@ -219,7 +237,7 @@ measure-negative: $(MEASURE)/power/workload.vcd $(MEASURE)/power/idle.vcd $(MEAS
 	! LIB_FILES="$(call measure_libs,SS)" CELL_LEVELS="jloc_walker:$(NEGATIVE)/walker_slvt.v:4 jloc_top:$(MEASURE_TOP_NETLIST):1" \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_cells.tcl > $(NEGATIVE)/cells.log 2>&1
 	grep '^FAIL  SLVT share' $(NEGATIVE)/cells.log
-	! LIB_FILES="$(call measure_libs,TT)" NETLISTS="$(MEASURE_WALKER_NETLIST) $(MEASURE_TOP_NETLIST)" SDC_FILES=constraints/jloc_top.sdc \
+	! LIB_FILES="$(call measure_libs,TT)" NETLISTS="$(MEASURE_WALKER_NETLIST) $(MEASURE_TOP_NETLIST)" SDC_FILES=$(MEASURE_TOP_SDC) \
 	SPEF_TOP=none PARTITION_INSTANCES="u_walker0 u_walker1 u_walker2 u_walker9" \
 	VCD_FULL=$(word 1,$^) VCD_IDLE=$(word 2,$^) VCD_ONE_WALKER=$(word 3,$^) \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_power.tcl > $(NEGATIVE)/power.log 2>&1
@@ -235,22 +253,22 @@ measure-negative: $(MEASURE)/power/workload.vcd $(MEASURE)/power/idle.vcd $(MEAS
 	awk -F, 'BEGIN { OFS = "," } NR == 100 { $$NF = $(MEASURE_SUPPLY_V) - 0.010 } { print }' \
 		$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv > $(NEGATIVE)/VDD.voltage.csv
 	! $(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(NEGATIVE)/VDD.voltage.csv --scale $(IR_SCALE) \
-		--supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 --png VDD=$(NEGATIVE)/ir.png > $(NEGATIVE)/ir.log 2>&1
+		--supply $(MEASURE_SUPPLY_V) --limit-pct $(IR_WALKER_LIMIT_PCT) --png VDD=$(NEGATIVE)/ir.png > $(NEGATIVE)/ir.log 2>&1
 	grep '^FAIL  jloc_walker VDD at $(IR_SCALE)x' $(NEGATIVE)/ir.log
 	! $(PYTHON) scripts/ir_map.py --level jloc_walker --csv VDD=$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv --scale $(IR_SCALE) \
-		--base-csv VDD=$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv --supply $(MEASURE_SUPPLY_V) --limit-pct 0.8 \
+		--base-csv VDD=$(MEASURE)/ir/jloc_walker/$(IR_SCALE)/VDD.voltage.csv --supply $(MEASURE_SUPPLY_V) --limit-pct $(IR_WALKER_LIMIT_PCT) \
 		--png VDD=$(NEGATIVE)/ir_linear.png > $(NEGATIVE)/ir_linear.log 2>&1
 	grep '^FAIL  jloc_walker VDD: the worst drop at $(IR_SCALE)x is 1.000 times' $(NEGATIVE)/ir_linear.log
 	sed -E 's/^(PASS|FAIL)  jloc_top VDD at $(IR_SCALE)x: worst static drop [0-9.]+ mV/PASS  jloc_top VDD at $(IR_SCALE)x: worst static drop 30.00 mV/' \
 		$(MEASURE)/ir/jloc_top.txt > $(NEGATIVE)/ir_top.txt
 	! $(PYTHON) scripts/ir_sum.py --report $(MEASURE)/ir/jloc_walker.txt $(NEGATIVE)/ir_top.txt --nets $(IR_NETS) --scale $(IR_SCALE) \
-		--supply $(MEASURE_SUPPLY_V) --limit-pct 3 > $(NEGATIVE)/ir_sum.log 2>&1
+		--supply $(MEASURE_SUPPLY_V) --limit-pct $(IR_LIMIT_PCT) > $(NEGATIVE)/ir_sum.log 2>&1
 	grep '^FAIL  VDD at $(IR_SCALE)x: both levels' $(NEGATIVE)/ir_sum.log
 	! FLAT_CORNER=XX FLAT_LIBS="$(call measure_libs,SS)" TOP_OUT=$(TOP_SIGNOFF) PARTITION_OUT=$(WALKER_SIGNOFF) \
-		PARTITION_INSTANCES="$(PARTITIONS)" SDC_FILES=constraints/jloc_top.sdc \
+		PARTITION_INSTANCES="$(PARTITIONS)" SDC_FILES=$(MEASURE_TOP_SDC) \
 		$(OPENSTA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(NEGATIVE)/flat.log 2>&1
 	grep '^FAIL  missing .*/XX.spef' $(NEGATIVE)/flat.log
 	! CLOCK_LEVEL=jloc_walker CLOCK_CORNER=XX CLOCK_NETLIST=$(MEASURE_WALKER_NETLIST) CLOCK_SPEF=$(WALKER_SIGNOFF)/parasitics/XX.spef \
-		LIB_FILES="$(call measure_libs,SS)" SDC_FILES=constraints/jloc_walker.sdc \
+		LIB_FILES="$(call measure_libs,SS)" SDC_FILES=$(MEASURE_WALKER_SDC) \
 		$(OPENSTA) -no_init -no_splash -exit scripts/measure_clock.tcl > $(NEGATIVE)/clock.log 2>&1
 	grep '^FAIL  missing .*/XX.spef' $(NEGATIVE)/clock.log

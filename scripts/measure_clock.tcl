@@ -105,6 +105,20 @@ proc summary {values} {
 
 set partition_masters [setting CLOCK_PARTITION_MASTERS none]
 set failed 0
+
+# the plan's targets for the latest register and the skew between registers, where given
+set target_clock [setting CLOCK_TARGET_CLOCK core_clk]
+set targets {}
+foreach {name figure} {CLOCK_MAX_INSERTION_PS "latest register" CLOCK_MAX_SKEW_PS "skew between registers"} {
+  set target [setting $name none]
+  if {$target eq "none"} { continue }
+  if {![string is double -strict $target]} {
+    puts "FAIL  $name is not a number: $target"
+    exit 2
+  }
+  lappend targets $figure $target
+}
+set judged 0
 puts "INFO  $level at $corner: [file tail $netlist], [file tail $spef], propagated clocks, mode [setting CLOCK_MODE func], OCV derates off"
 foreach clock_name [setting CLOCK_NAMES {core_clk ring_clk}] {
   set clock [get_clocks -quiet $clock_name]
@@ -159,6 +173,15 @@ foreach clock_name [setting CLOCK_NAMES {core_clk ring_clk}] {
     lassign [summary $values] low mean high skew
     puts [format "INFO  %s %s %s: %d %s sinks, insertion delay min %.1f mean %.1f max %.1f ps, skew %.1f ps" \
       $level $corner $clock_name [llength $values] $class $low $mean $high $skew]
+    if {$class eq "register" && $clock_name eq $target_clock} {
+      foreach {figure target} $targets {
+        set value [expr {$figure eq "latest register" ? $high : $skew}]
+        set verdict [expr {$value <= $target ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} { set failed 1 }
+        puts [format "%s  %s %s %s: %s %.1f ps, target at most %s ps" $verdict $level $corner $clock_name $figure $value $target]
+      }
+      set judged 1
+    }
   }
   if {[llength $own] == 0} {
     puts "FAIL  $level $clock_name: no register or macro sink"
@@ -246,6 +269,10 @@ foreach clock_name [setting CLOCK_NAMES {core_clk ring_clk}] {
     if {[info exists total($type)]} { lappend parts [format "%s %.1f" $type $total($type)] }
   }
   puts "INFO  $level $corner $clock_name: latest sink [format %.1f [lindex $worst 2]] ps made of [join $parts {, }] ps"
+}
+if {[llength $targets] > 0 && !$judged} {
+  puts "FAIL  $level $corner: targets given, but no register of $target_clock was measured"
+  set failed 1
 }
 if {!$failed} { puts "PASS  $level $corner: clock trees of [join [setting CLOCK_NAMES {core_clk ring_clk}] {, }] reported" }
 exit $failed
