@@ -259,6 +259,50 @@ latest register. At the top the walkers' clock pins are reached early (core cloc
 walker's own insertion delay of about 342 ps lands its registers near the top's own. Sign-off's clock check judges the
 skew among the registers at each port, which is 40.4 ps at the top and 17.0 ps in the walker at SS, against 62.5 ps.
 
+The 1.0 GHz grade
+-----------------
+
+``make own-checks-1ghz`` runs the same windows on the grade's final layouts with the core clock at 1.0 ns, on the
+layouts that the runs record *1.0 GHz grade* signed with ``--record``, typical corner, in mW. Dynamic power grows by
+about a quarter with the clock. Leakage grows from 0.030 mW to 0.127 mW with the grade's low-threshold cells, most of
+them the top's repeaters, and it weighs on both sides of each ratio.
+
+.. csv-table::
+   :header: window, level, clock, registers, combinational, leakage, standard cells, macros, total
+   :widths: 12 10 10 10 12 10 10 10 10
+
+   full load, walker 0, 3.088, 1.894, 0.768, 0.0087, 5.759, 13.937, 19.696
+   full load, walker 1, 3.089, 1.901, 0.773, 0.0087, 5.771, 13.908, 19.678
+   full load, walker 2, 3.050, 1.869, 0.759, 0.0087, 5.686, 13.779, 19.465
+   full load, walker 3, 3.077, 1.890, 0.770, 0.0087, 5.747, 13.871, 19.618
+   full load, top, 2.229, 0.939, 0.346, 0.0924, 3.606, 2.706, 6.312
+   full load, all, 14.533, 8.493, 3.416, 0.1271, 26.568, 58.202, 84.770
+   idle, walker 0, 0.193, 0.106, 0.000, 0.0095, 0.309, 0.516, 0.824
+   idle, walker 1, 0.193, 0.106, 0.000, 0.0094, 0.309, 0.516, 0.824
+   idle, walker 2, 0.193, 0.106, 0.000, 0.0094, 0.309, 0.516, 0.824
+   idle, walker 3, 0.193, 0.106, 0.000, 0.0095, 0.309, 0.516, 0.824
+   idle, top, 0.919, 0.198, 0.000, 0.0936, 1.211, 0.387, 1.597
+   idle, all, 1.691, 0.623, 0.000, 0.1314, 2.445, 2.449, 4.894
+   one walker, walker 0, 3.110, 1.968, 0.821, 0.0088, 5.907, 13.965, 19.872
+   one walker, walker 1, 0.661, 0.326, 0.034, 0.0092, 1.031, 3.212, 4.243
+   one walker, walker 2, 0.661, 0.326, 0.035, 0.0092, 1.031, 3.212, 4.243
+   one walker, walker 3, 0.660, 0.325, 0.035, 0.0092, 1.029, 3.202, 4.232
+   one walker, top, 1.826, 0.659, 0.292, 0.0925, 2.869, 2.784, 5.653
+   one walker, all, 6.918, 3.603, 1.217, 0.1289, 11.867, 26.376, 38.243
+
+.. csv-table::
+   :header: ratio, limit, measured, verdict
+   :widths: 40 15 25 20
+
+   idle / full load, 15%, 9.2% (2.445 of 26.565 mW), PASS
+   one walker / full load, 45%, 44.7% (11.867 of 26.565 mW), PASS
+
+Every idle macro saw no enable in the idle window and in the three quiet walkers of the one-walker window. The static
+drop at 1.25 times full load, summed over both levels, is 1.07% on VDD (walker 0.29%, top 0.78%) and 1.12% on VSS
+(walker 0.43%, top 0.68%) against 3%, with the grade's macro power of 2.5 and 1.0 mW. Sign-off's own analysis at full
+load gives 0.82% in the walker and 1.38% at the top against 0.9% and 1.5%.
+
+
 Running the measurements
 ------------------------
 
