@@ -236,6 +236,7 @@ G1_HANDOFF_VARS = WALKER=$(G1_WALKER) TOP=$(G1_TOP) HANDOFF=$(G1)/handoff KIT_VT
 handoff: handoff-1ghz
 handoff-1ghz: g1-walker-gds g1-top-gds
 	$(MAKE) handoff-read-back $(G1_HANDOFF_VARS)
+	$(MAKE) check-top-pins-1ghz
 handoff-negative-1ghz: g1-walker-gds g1-top-gds
 	$(MAKE) handoff-negative-read-back $(G1_HANDOFF_VARS)
 

@@ -92,3 +92,19 @@ measure-negative-1ghz:
 	! ( $(call period_check,$(G1_NEGATIVE)/idle_1250ps.log) ) > $(G1_NEGATIVE)/period.log
 	grep '^FAIL  .*idle_1250ps.log: core clock .1.250. ns' $(G1_NEGATIVE)/period.log
 	$(MAKE) $(G1_CHECK_ENV) $(G1_MEASURE_ENV) measure-negative
+
+# top pins of the grade's hand-off abstract against release 1.1's, whose top is release 1.0's layout; both come from
+# make handoff, and a missing one fails. The negative moves one fabric pin by two tracks.
+G1_TOP_PINS = $(G1_CHECKS)/top_pins
+G1_TOP_LEF = $(G1)/handoff/jloc_top/jloc_top.lef
+G1_REFERENCE_TOP_LEF = $(ECO1)/handoff/jloc_top/jloc_top.lef
+top_pins = $(PYTHON) scripts/check_lef_pins.py --macro jloc_top --reference $(G1_REFERENCE_TOP_LEF) --lef $(1) \
+	--reasons flow/top_1ghz/moved_pins.txt
+.PHONY: check-top-pins-1ghz
+check-top-pins-1ghz:
+	@mkdir -p $(G1_TOP_PINS)
+	$(call top_pins,$(G1_TOP_LEF))
+	awk '/^  PIN mem_w0_rsp_data\[5\]$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$2 += 0.216; $$4 += 0.216; done = 1 } { print }' \
+		$(G1_TOP_LEF) > $(G1_TOP_PINS)/moved.lef
+	! $(call top_pins,$(G1_TOP_PINS)/moved.lef) > $(G1_TOP_PINS)/moved.log 2>&1
+	grep '^FAIL  pin mem_w0_rsp_data\[5\] moved .*, with no reason' $(G1_TOP_PINS)/moved.log
