@@ -49,12 +49,13 @@ own-checks-1ghz:
 	done; \
 	exit $$status
 
-# walker pins against release 1.0's, where the top's wires meet them
+# walker pins against release 1.0's, where the top's wires meet them; release 1.0's walker abstract is built first
+# where a build of the grade alone lacks it
 # The negative moves one signal pin by two tracks, which must fail without a reason and pass with one.
 G1_LEF_PINS = $(G1_CHECKS)/lef_pins
 G1_MOVED_PINS = flow/walker_1ghz/moved_pins.txt
 lef_pins = $(PYTHON) scripts/check_lef_pins.py --macro jloc_walker --reference $(WALKER)/jloc_walker.lef --lef $(1) --reasons $(2)
-check-lef-pins-1ghz:
+check-lef-pins-1ghz: $(WALKER)/jloc_walker.lef
 	@mkdir -p $(G1_LEF_PINS)
 	$(call lef_pins,$(G1_CHECK_WALKER_LEF),$(G1_MOVED_PINS))
 	awk '/^  PIN mem_rsp_data\[5\]$$/ { pin = 1 } pin && $$1 == "RECT" && !done { $$2 += 0.216; $$4 += 0.216; done = 1 } { print }' \
