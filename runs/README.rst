@@ -36,6 +36,10 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 `clean 1.1`_ top 1.0         GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
 `clean 1.1`_ walker 1.1      GDS    +30.1 ps   0         +10.2 ps  0         0           4,188 um2  PASS
 `clean 1.1`_ top 1.1         GDS    +32.7 ps   0         +8.6 ps   0         0           7,123 um2  PASS
+`1.0 GHz grade`_ trial       place  +17.0 ps   0         \-        \-        \-          \-         \-
+`1.0 GHz grade`_ walker 1    GDS    +68.8 ps   0         +10.3 ps  \-        0           4,020 um2  FAIL
+`1.0 GHz grade`_ walker      GDS    +38.7 ps   0         +10.2 ps  1         0           4,193 um2  OPEN
+`1.0 GHz grade`_ top         GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  OPEN
 ===========================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -57,6 +61,7 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 .. _release 1.1: 2026-12-24-release-1.1-eco.rst
 .. _release 1.0: 2026-12-23-release.rst
 .. _clean 1.1: 2026-12-24-release-1.1-clean.rst
+.. _1.0 GHz grade: 2026-12-24-grade-1ghz.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -81,3 +86,9 @@ The two release 1.0 rows give the clean ``make signoff`` run of commit 2a928ca, 
 final global route, none short of real tracks.
 The four clean 1.1 rows give the clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit 036325d, with the
 lock beside the checkout: release 1.0 rebuilt and signed off again, then both ECO levels, each with the release bars.
+The 1.0 GHz grade rows give the walker's placement with RVT cells only (the flow's own figure, ideal clocks), the
+walker's first sign-off (before the spares and the RVT clock gates, failed on the bench and the power workload's name)
+and the recorded runs of both levels, open on the two bench runs of signoff/pending. Overflow there is the final
+global route's: 1 track on 1 gcell edge in the walker and 52 tracks on 36 edges at the top, none short of real tracks.
+``2026-12-24-walker-layout-2.0.png`` and ``2026-12-24-top-layout-2.0.png`` show the grade (``make g1-walker-picture``,
+``g1-top-picture``).
