@@ -40,6 +40,8 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 `1.0 GHz grade`_ walker 1    GDS    +68.8 ps   0         +10.3 ps  \-        0           4,020 um2  FAIL
 `1.0 GHz grade`_ walker      GDS    +38.7 ps   0         +10.2 ps  1         0           4,193 um2  OPEN
 `1.0 GHz grade`_ top         GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  OPEN
+`1.0 GHz grade`_ clean wlk   GDS    +38.7 ps   0         +10.2 ps  1         0           4,193 um2  FAIL
+`1.0 GHz grade`_ clean top   GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  FAIL
 ===========================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -88,7 +90,9 @@ The four clean 1.1 rows give the clean-checkout ``make signoff SIGNOFF_FLAGS=--r
 lock beside the checkout: release 1.0 rebuilt and signed off again, then both ECO levels, each with the release bars.
 The 1.0 GHz grade rows give the walker's placement with RVT cells only (the flow's own figure, ideal clocks), the
 walker's first sign-off (before the spares and the RVT clock gates, failed on the bench and the power workload's name)
-and the recorded runs of both levels, open on the two bench runs of signoff/pending. Overflow there is the final
+and the recorded runs of both levels, open on the two bench runs of signoff/pending. The two clean rows give the
+clean-checkout ``make signoff-1ghz SIGNOFF_FLAGS=--release`` of commit 6ec9dcf, whose layouts are byte-identical to the
+recorded ones; the release bars admit no open item, so the listed bench runs make them FAIL. Overflow there is the final
 global route's: 1 track on 1 gcell edge in the walker and 52 tracks on 36 edges at the top, none short of real tracks.
 ``2026-12-24-walker-layout-2.0.png`` and ``2026-12-24-top-layout-2.0.png`` show the grade (``make g1-walker-picture``,
 ``g1-top-picture``).
