@@ -59,13 +59,13 @@ The one-walker ratio had 44.6% against 45% at 800 MHz, so leakage of low-thresho
 policies were laid out on the final walker and top; leakage is the sum of the kit's typical tables over the netlist,
 an estimate only.
 
-==================================================  ============  ===========  ==============  =================
-policy                                               walker WNS    top WNS      top SLVT cells  top leakage est.
-==================================================  ============  ===========  ==============  =================
-LVT and SLVT after RVT (kept)                        +29.4 ps      +19.0 ps     3,376           0.047 mW
-LVT only at both levels                              +36.7 ps      +1.4 ps      0               0.010 mW
-top: LVT first, SLVT only where LVT leaves misses    \-            +0.3 ps      1,185           0.032 mW
-==================================================  ============  ===========  ==============  =================
+=================================================  ==========  ========  ==============  ================
+policy                                             walker WNS  top WNS   top SLVT cells  top leakage est.
+=================================================  ==========  ========  ==============  ================
+LVT and SLVT after RVT (kept)                      +29.4 ps    +19.0 ps  3,376           0.047 mW
+LVT only at both levels                            +36.7 ps    +1.4 ps   0               0.010 mW
+top: LVT first, SLVT only where LVT leaves misses  \-          +0.3 ps   1,185           0.032 mW
+=================================================  ==========  ========  ==============  ================
 
 Slack figures are the flow's after its ECO round. Only the kept policy left the top a margin for sign-off, and the
 measured ratio with it meets the target (below), so the grade keeps it. A power-recovery pass on the top's routed
