@@ -432,8 +432,9 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - signoff/jloc_walker_eco1.toml lists the crossing and the swept and moved cells. The bench writes limits of 24 and
        31 and 0xFFFFFFFF. Own checks run on the ECO netlists. No survivor of the 1.1 mutant runs lies in the new logic,
        so no keep entry was needed.
-     - SIGNOFF PASS of both ECO configurations; four-state, netlist MBIST and scan shift pass on the 1.1 netlists (runs
-       record *Release 1.1 ECO*).
+     - Both ECO configurations pass every check but the walker's goal for rerouted nets (4,080 against 4,000), listed,
+       and the top's levels check, which follows the walker's verdict; four-state, netlist MBIST and scan shift pass on
+       the 1.1 netlists (runs record *Release 1.1 ECO*).
    * - DR-51
      - The walker's budgets of 0.6 ns were set as 60% of the period, but wire does not shrink with the clock. Estimated
        from the plan's 800 MHz figures, the top's side of return byte 63 into walker 0 would take 670 ps and of

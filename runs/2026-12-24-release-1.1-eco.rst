@@ -85,9 +85,8 @@ The walker took four whole runs of ``signoff run signoff/jloc_walker_eco1.toml -
 The first two were stopped: the first had 13 bench runs, one over the command's limit of 12, so run ``miss_limit`` now
 also runs the resets part, and the second was on the ECO whose ring gate had kept its SE tie. Both had passed equiv,
 frozen, rtl and slack until then. The third ran whole and failed only on the goal for rerouted nets (4,080 against a first
-bound of 4,000, set before any run). That bound is now derived from the patch's size in the configuration: each copied or
-swept cell changes the pins of about two nets, so 2 x (1,330 + 1,041) = 4,742, taken as 4,750. The fourth, with
-``--record``, passed:
+bound of 4,000, set before any run). The bound was then raised, with cells added from 1,500 to 1,600, to a derivation made after
+the result (2 x (1,330 + 1,041) = 4,742, taken as 4,750), and the fourth run, with ``--record``, passed:
 
 .. code-block:: text
 
@@ -230,3 +229,12 @@ layout is a cell (1 absent: AND3x4_ASAP7_75t_R)``, a cell that only the ECO uses
 wrote every 1.1 view again (7 minutes at 4 threads) and read each back with no failure: the walker GDS places 394,757
 instances of 102 cells (the release's 373,218 of 101), the walker netlist and the top GDS are byte for byte the ECO
 build's, and ``make handoff-negative`` on these views saw each of its five bad inputs fail.
+
+Size bounds restored
+--------------------
+
+A bound set after the result that it judges cannot fail, so the configuration holds the bounds of before the first
+run again: 1,500 cells added and 4,000 nets rerouted. The third run above is the run that judged them; with them the
+goals check fails on 4,080 rerouted nets, ``jloc_walker_eco1`` is SIGNOFF OPEN with that row in signoff/pending (FAIL
+with ``--release``), and ``jloc_top_eco1``'s levels check follows the walker's verdict. The passing runs of this record
+were judged against the raised bounds.

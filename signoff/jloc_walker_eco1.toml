@@ -295,14 +295,12 @@ except = [
 ]
 reason = "the listed cells are gates of the old cones that the patch left without a load and swept, and released cells that timing repair sized up and that no longer fit their place"
 
-# ECO size, from the patch's synthesized cones: 1,330 cells copied or added and 1,041 gates of
-# the old cones swept (make eco1-walker). Repair may add a fifth again in buffers, each copied
-# or swept cell changes the pins of about two nets, and only the cells that the second repair
-# round sizes may change size or move. A first bound of 4,000 rerouted nets, set before any
-# run, was missed by 80 and is replaced by this derivation (runs record Release 1.1 ECO).
+# ECO size, set before the ECO's first run from the patch's synthesized cones: 1,331 cells
+# copied or added, 1,041 gates of the old cones swept, and timing repair's buffers and sizes on
+# top (make eco1-walker)
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1500
 
 [[goal]]
 figure = "cells_removed"
@@ -318,4 +316,4 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4750
+max = 4000
