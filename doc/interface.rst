@@ -150,7 +150,8 @@ All ports are on ``core_clk`` unless the table says otherwise.
      - in
      - 64
      - south
-     - row [34:0], count [46:35], query tag [62:47], [63] ignored
+     - row [34:0], count [46:35], query tag [62:47], [63] ignored; an interval of count 0 is accepted and counted, and
+       gives no row
    * - ``ivl_credit``
      - out
      - 1
@@ -498,8 +499,8 @@ Walker k is therefore node k + 1 as seen at ``ring_in``.
    * - reply, or read or write with another node field
      - passes it on, a read or write with its node field decremented
 
-A read of an unimplemented address replies 0. A write to an unimplemented or read-only address has no effect and is still
-acknowledged. A read or write with a node field above 4 leaves ``ring_out`` as a read or write with its node field reduced by
+A read of an unimplemented address or of ``SNAPSHOT`` replies 0. A write to an unimplemented or read-only address has no
+effect and is still acknowledged. Bits that hold no field read 0, and writes to them are ignored. A read or write with a node field above 4 leaves ``ring_out`` as a read or write with its node field reduced by
 five. A frame's effect happens as it passes the node, so a read that follows a write of the same register in the next frame
 returns the new value. A broadcast reaches every node, the top included, so a broadcast to ``CONTROL`` or ``SNAPSHOT`` acts
 on every node that has it.
@@ -653,7 +654,8 @@ window after a core reset release ends. Responses that arrive in the window are 
 Counter 0x11 counts LF steps only. The last pass of a walk, which reads its bucket and gives the sample index or the
 error, is counted in 0x18 instead. The throughput figure of the full-load run, steps per 1,000 cycles, is the sum of
 0x11 and 0x18 over the four walkers, so it counts every pass through the pipeline that reads an index bucket, as the
-sign-off goal does (*Design review*, DR-28). The bench reports 0x11 alone beside it.
+sign-off goal does (*Design review*, DR-28), except the repeats of a finished walk that waits for a sample credit, which
+count in 0x12 alone. The bench reports 0x11 alone beside it.
 
 Counters are 32 bits wide and wrap. A read returns the value of the last snapshot. A write to ``SNAPSHOT`` toggles a request
 flop in the ring domain, the core copies every counter of that node into its snapshot registers and toggles an acknowledge,
@@ -700,6 +702,9 @@ Resets
 
 Both resets are asserted asynchronously and released through two-flop synchronizers in the top. While a domain is in reset,
 its ports take nothing: no credits are returned, every request and valid output is low, and ring frames are dropped.
+The core logic resets synchronously, so every valid and credit output of the core domain, at the top and at a walker's own
+port, is low from the second core edge after ``core_rst_n`` falls, and a transfer in the cycles before that edge is lost
+by both sides, since the partners share the reset.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +716,8 @@ its ports take nothing: no credits are returned, every request and valid output 
      - every register of both domains to its reset value, configuration to 0, engine OFF, epoch cleared (its value after the release is given under Epoch)
    * - core alone
      - clears every walk, queue entry, credit counter, counter and snapshot register of the core domain, engine to OFF, epoch
-       toggled at the release, then the quiet window and the credit restart. Rows in flight are lost and produce no position.
+       toggled at the release, then the quiet window and the credit restart. Rows in flight are lost and produce no position,
+       and the first row after the release gets sequence number 0.
        The ring registers keep their values, so if ``CONTROL`` bit 0 is still 1 the engine goes to RUN again after the release
    * - ring alone
      - configuration to 0, ``CONTROL`` bit 0 cleared, so the engine drains and goes to OFF with the old shadow values. Frames

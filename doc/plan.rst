@@ -190,7 +190,8 @@ The walker is one pipeline around the context table.
    * - W4
      - the LF add or the sample-index add, step count
    * - W5
-     - context writeback and ready bit, or a sample request and a freed slot, or a park on a miss entry
+     - context writeback and ready bit, or a sample request and a freed slot, or a park on a miss entry; a finished walk
+       with no sample credit goes back to ready and repeats its last pass
 
 A hit therefore takes six cycles from context read to writeback, which is the context table's hazard window. A walk is in the
 pipeline at most once, because its ready bit is cleared in W0 and set again only in W5, so no read of a context entry can
