@@ -110,6 +110,8 @@ module jloc_walker
   logic [ROW_W-1:0]       dollar_row;
   logic [LINE_ADDR_W-1:0] ring_index_base;
   logic [ROW_W-1:0]       ring_dollar_row;
+  logic [4:0]             ring_miss_limit;
+  logic [4:0]             miss_limit;
 
   logic                   input_pending;
   logic                   new_valid;
@@ -220,6 +222,7 @@ module jloc_walker
     .read_busy        (w1_valid),
     .ring_index_base  (ring_index_base),
     .ring_dollar_row  (ring_dollar_row),
+    .ring_miss_limit  (ring_miss_limit),
     .root_enable      (root_enable),
     .enabled          (enabled),
     .sweeping         (sweeping),
@@ -228,6 +231,7 @@ module jloc_walker
     .quiet            (quiet),
     .index_base       (index_base),
     .dollar_row       (dollar_row),
+    .miss_limit       (miss_limit),
     .walk_credit      (walk_credit)
   );
 
@@ -423,6 +427,7 @@ module jloc_walker
   ) u_mshr (
     .clk           (core_gated_clk),
     .rst_n         (core_rst_n_q),
+    .miss_limit    (miss_limit),
     .lookup_valid  (w3_miss),
     .lookup_bucket (w3_bucket),
     .lookup_park   (lookup_park),
@@ -554,7 +559,8 @@ module jloc_walker
     .core_status      ({mbist_fail, mbist_done, sweeping, enabled, ~core_rst_n_q}),
     .snapshot_pending (snapshot_pending),
     .index_base       (ring_index_base),
-    .dollar_row       (ring_dollar_row)
+    .dollar_row       (ring_dollar_row),
+    .miss_limit       (ring_miss_limit)
   );
 
 endmodule

@@ -18,6 +18,7 @@ module jloc_walker_control
   input  logic                   read_busy,
   input  logic [LINE_ADDR_W-1:0] ring_index_base,
   input  logic [ROW_W-1:0]       ring_dollar_row,
+  input  logic [4:0]             ring_miss_limit,
   output logic                   root_enable,
   output logic                   enabled,
   output logic                   sweeping,
@@ -26,6 +27,7 @@ module jloc_walker_control
   output logic                   quiet,
   output logic [LINE_ADDR_W-1:0] index_base,
   output logic [ROW_W-1:0]       dollar_row,
+  output logic [4:0]             miss_limit,
   output logic                   walk_credit
 );
 
@@ -47,6 +49,7 @@ module jloc_walker_control
   logic                   walk_credit_q;
   logic [LINE_ADDR_W-1:0] index_base_q;
   logic [ROW_W-1:0]       dollar_row_q;
+  logic [4:0]             miss_limit_q;
 
   // enable edge
   always_ff @(posedge clk) begin
@@ -68,9 +71,11 @@ module jloc_walker_control
     if (!rst_n) begin
       index_base_q <= '0;
       dollar_row_q <= '0;
+      miss_limit_q <= '0;
     end else if (enable_rise) begin
       index_base_q <= ring_index_base;
       dollar_row_q <= ring_dollar_row;
+      miss_limit_q <= ring_miss_limit;
     end
   end
 
@@ -159,6 +164,7 @@ module jloc_walker_control
   assign sweep_line = sweep_line_q;
   assign index_base = index_base_q;
   assign dollar_row = dollar_row_q;
+  assign miss_limit = miss_limit_q;
   assign walk_credit = walk_credit_q;
 
 endmodule

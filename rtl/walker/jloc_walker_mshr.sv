@@ -11,6 +11,7 @@ module jloc_walker_mshr
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic [4:0]          miss_limit,
   input  logic                lookup_valid,
   input  logic [BUCKET_W-1:0] lookup_bucket,
   output logic                lookup_park,
@@ -60,6 +61,13 @@ module jloc_walker_mshr
   logic                park_match;
   logic                stage_line_match;
   logic                park_line_match_q;
+  logic [4:0]          live_count_q;
+  logic                alloc_q;
+  logic [4:0]          live_entries;
+  logic                at_limit;
+  logic                room;
+  logic [ENTRIES-1:0]  free_hit;
+  logic                entry_freed;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -89,10 +97,20 @@ module jloc_walker_mshr
   assign found_pending = |(match & is_pending);
   assign free_any = |is_free;
 
+  // live entry limit
+  // The count takes each allocation a cycle late, from a register, so the
+  // lookup result only feeds a flop. The registered allocation is added back
+  // for the compare, which thus works on registers alone and leaves the
+  // allocate decision one gate longer. A free shows one cycle later, which
+  // only delays the next allocation.
+  assign live_entries = live_count_q + {4'd0, alloc_q};
+  assign at_limit = (miss_limit != 5'd0) & (live_entries >= miss_limit);
+  assign room = free_any & ~at_limit;
+
   // A miss parks on a pending entry of its line index, whatever its bucket,
-  // and retries later when that entry is filled or no entry is free.
-  assign lookup_alloc = lookup_valid & ~found & free_any;
-  assign lookup_park = lookup_valid & (found ? found_pending : free_any);
+  // and retries later when that entry is filled or no entry may be allocated.
+  assign lookup_alloc = lookup_valid & ~found & room;
+  assign lookup_park = lookup_valid & (found ? found_pending : room);
   assign lookup_entry = found ? found_entry : free_entry;
 
   // W5 check
@@ -167,6 +185,25 @@ module jloc_walker_mshr
 
   assign issue_valid = |request_q;
   assign issue = issue_valid & issue_ready;
+
+  // live entry count
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_hit[i] = replay_hit[i] & (state_q[i] == FILLED) & (parked_q[i] == PARKED_W'(1));
+    end
+  end
+
+  assign entry_freed = |free_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q <= 1'b0;
+      live_count_q <= '0;
+    end else begin
+      alloc_q <= lookup_alloc;
+      live_count_q <= live_count_q + {4'd0, alloc_q} - {4'd0, entry_freed};
+    end
+  end
 
   // entry state
   always_ff @(posedge clk) begin

@@ -19,7 +19,8 @@ module jloc_walker_node
   input  logic [4:0]        core_status,
   output logic              snapshot_pending,
   output logic [29:0]       index_base,
-  output logic [ROW_W-1:0]  dollar_row
+  output logic [ROW_W-1:0]  dollar_row,
+  output logic [4:0]        miss_limit
 );
 
   localparam int COUNTERS = 9;
@@ -28,6 +29,7 @@ module jloc_walker_node
   localparam logic [7:0] ADDR_INDEX_BASE = 8'h08;
   localparam logic [7:0] ADDR_DOLLAR_LO = 8'h09;
   localparam logic [7:0] ADDR_DOLLAR_HI = 8'h0A;
+  localparam logic [7:0] ADDR_MISS_LIMIT = 8'h0B;
   localparam logic [7:0] ADDR_SNAPSHOT = 8'h0F;
   localparam logic [7:0] ADDR_COUNTERS = 8'h10;
 
@@ -73,6 +75,7 @@ module jloc_walker_node
     if (!ring_rst_n) begin
       index_base <= '0;
       dollar_row <= '0;
+      miss_limit <= '0;
     end else if (access_write) begin
       if (access_address == ADDR_INDEX_BASE) begin
         index_base <= access_data[29:0];
@@ -82,6 +85,9 @@ module jloc_walker_node
       end
       if (access_address == ADDR_DOLLAR_HI) begin
         dollar_row[ROW_W-1:32] <= access_data[ROW_W-33:0];
+      end
+      if (access_address == ADDR_MISS_LIMIT) begin
+        miss_limit <= access_data[4:0];
       end
     end
   end
@@ -213,6 +219,9 @@ module jloc_walker_node
       end
       ADDR_DOLLAR_HI: begin
         read_data = {29'd0, dollar_row[ROW_W-1:32]};
+      end
+      ADDR_MISS_LIMIT: begin
+        read_data = {27'd0, miss_limit};
       end
       default: begin
         if (counter_read && snapshot_ready && !core_in_reset) begin
