@@ -9,7 +9,7 @@ help:
 	@echo "make model-check     reference model self-test and generated cases"
 	@echo "make bench           every testbench run in both simulators"
 	@echo "make ci              what .ci/run runs"
-	@echo "make signoff         release 1.0 to GDS, the 1.1 ECO and the 1.0 GHz grade, sign-off of all six configurations, own checks"
+	@echo "make signoff         both levels and the 1.0 GHz grade to GDS, sign-off of all four configurations, own checks"
 	@echo "make walker-place    walker through placement (see flow/flow.mk for every stage)"
 	@echo "make top-place       top through placement (see flow/top.mk)"
 
@@ -19,7 +19,7 @@ model:
 model-check:
 	$(MAKE) -C model check
 
-signoff-function:
+signoff-function: src
 	signoff run signoff/jloc_walker.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/walker_function
 	signoff run signoff/jloc_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD_DIR)/signoff/top_function
 
@@ -36,17 +36,14 @@ ci-top-early-box:
 	RESULTS=$(CI_TOP) $(call run_synth,$(CI_TOP)/synth.log)
 	signoff run signoff/jloc_top.toml --early $(CI_TOP)/synth.v -j 4 --out $(BUILD_DIR)/signoff/ci_top_early
 
-# Whole sign-off: each level of release 1.0 from its sources to GDS, the release 1.1 ECO on those databases, the
-# 1.0 GHz grade of 1.1 from its sources, the sign-off command on all six configurations one at a time, and the
-# project's own checks on the 1.1 and the grade's layouts.
+# Whole sign-off: each level from its sources to GDS, the 1.0 GHz grade of the same sources, the
+# sign-off command on all four configurations one at a time, and the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	status=0; \
 	$(MAKE) signoff-walker || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-walker-eco1 || status=1; \
-	$(MAKE) signoff-top-eco1 || status=1; \
-	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-walker-1ghz || status=1; \
 	$(MAKE) signoff-top-1ghz || status=1; \
 	$(MAKE) own-checks-1ghz || status=1; \
@@ -54,26 +51,26 @@ signoff:
 
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record after a change that moves its figures.
 SIGNOFF_FLAGS ?=
-signoff-walker: walker-gds walker-views
+signoff-walker: walker-gds walker-views src
 	signoff run signoff/jloc_walker.toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top: top-gds
+signoff-top: top-gds src
 	signoff run signoff/jloc_top.toml -j 8 $(SIGNOFF_FLAGS)
 
 own-checks:
 	status=0; \
-	for target in check-floorplan-walker check-floorplan check-floorplan-negative check-bump-sources four-state scan-shift netlist-mbist measure; do \
+	for target in miss-limit-negative check-floorplan-walker check-floorplan check-floorplan-negative check-bump-sources four-state scan-shift netlist-mbist measure; do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/src.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/measure.mk
 include flow/handoff.mk
-include flow/eco1.mk
 include flow/1ghz.mk
 include flow/1ghz_checks.mk
 include flow/spares.mk

@@ -69,13 +69,13 @@
       "macros/fakeram7_64x28.v",
       "macros/fakeregfile_128x64.v",
       "macros/fakeregfile_64x64.v",
-      "tb/jloc_tb_pkg.sv",
-      "tb/jloc_tb_line_fabric.sv",
-      "tb/jloc_tb_sample_fabric.sv",
-      "tb/jloc_tb_interval_source.sv",
-      "tb/jloc_tb_position_sink.sv",
-      "tb/jloc_tb_ring.sv",
-      "tb/jloc_tb.sv"
+      "build/src/tb/jloc_tb_pkg.sv",
+      "build/src/tb/jloc_tb_line_fabric.sv",
+      "build/src/tb/jloc_tb_sample_fabric.sv",
+      "build/src/tb/jloc_tb_interval_source.sv",
+      "build/src/tb/jloc_tb_position_sink.sv",
+      "build/src/tb/jloc_tb_ring.sv",
+      "build/src/tb/jloc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -93,7 +93,8 @@
       "+test=ring_reset",
       "+test=switch",
       "+test=mbist +mbist_fault=u_walker2.u_data1",
-      "+test=mbist +mbist_fault=u_rob0"
+      "+test=mbist +mbist_fault=u_rob0",
+      "+test=miss_limit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,31 +1,31 @@
 {
   "top": "jloc_walker",
   "files": [
-    "build/eco1/src/rtl/jloc_pkg.sv",
-    "build/eco1/src/rtl/common/jloc_clock_gate.sv",
-    "build/eco1/src/rtl/common/jloc_region_gate.sv",
-    "build/eco1/src/rtl/common/jloc_sync.sv",
-    "build/eco1/src/rtl/common/jloc_reset_sync.sv",
-    "build/eco1/src/rtl/common/jloc_mbist_engine.sv",
-    "build/eco1/src/rtl/common/jloc_mbist_control.sv",
-    "build/eco1/src/rtl/common/jloc_sram_64x256.sv",
-    "build/eco1/src/rtl/common/jloc_sram_64x28.sv",
-    "build/eco1/src/rtl/common/jloc_regfile_128x64.sv",
-    "build/eco1/src/rtl/common/jloc_regfile_64x64.sv",
-    "build/eco1/src/rtl/common/jloc_ring_stage.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_input.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_control.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_scheduler.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_pipe.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_popcount.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_rank.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_mshr.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_fill.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_cache.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_request.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_sample.sv",
-    "build/eco1/src/rtl/walker/jloc_walker_node.sv",
-    "build/eco1/src/rtl/walker/jloc_walker.sv"
+    "rtl/jloc_pkg.sv",
+    "rtl/common/jloc_clock_gate.sv",
+    "rtl/common/jloc_region_gate.sv",
+    "rtl/common/jloc_sync.sv",
+    "rtl/common/jloc_reset_sync.sv",
+    "rtl/common/jloc_mbist_engine.sv",
+    "rtl/common/jloc_mbist_control.sv",
+    "rtl/common/jloc_sram_64x256.sv",
+    "rtl/common/jloc_sram_64x28.sv",
+    "rtl/common/jloc_regfile_128x64.sv",
+    "rtl/common/jloc_regfile_64x64.sv",
+    "rtl/common/jloc_ring_stage.sv",
+    "rtl/walker/jloc_walker_input.sv",
+    "rtl/walker/jloc_walker_control.sv",
+    "rtl/walker/jloc_walker_scheduler.sv",
+    "rtl/walker/jloc_walker_pipe.sv",
+    "rtl/walker/jloc_walker_popcount.sv",
+    "rtl/walker/jloc_walker_rank.sv",
+    "rtl/walker/jloc_walker_mshr.sv",
+    "rtl/walker/jloc_walker_fill.sv",
+    "rtl/walker/jloc_walker_cache.sv",
+    "rtl/walker/jloc_walker_request.sv",
+    "rtl/walker/jloc_walker_sample.sv",
+    "rtl/walker/jloc_walker_node.sv",
+    "rtl/walker/jloc_walker.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,27 +55,27 @@
   "bench": {
     "top": "jloc_tb",
     "files": [
-      "build/eco1/src/rtl/top/jloc_top_node.sv",
-      "build/eco1/src/rtl/top/jloc_top_mbist.sv",
-      "build/eco1/src/rtl/top/jloc_top_arbiter.sv",
-      "build/eco1/src/rtl/top/jloc_top_engine.sv",
-      "build/eco1/src/rtl/top/jloc_top_intervals.sv",
-      "build/eco1/src/rtl/top/jloc_top_dispatch.sv",
-      "build/eco1/src/rtl/top/jloc_top_sample_fifo.sv",
-      "build/eco1/src/rtl/top/jloc_top_sample.sv",
-      "build/eco1/src/rtl/top/jloc_top_reorder.sv",
-      "build/eco1/src/rtl/top/jloc_top.sv",
+      "rtl/top/jloc_top_node.sv",
+      "rtl/top/jloc_top_mbist.sv",
+      "rtl/top/jloc_top_arbiter.sv",
+      "rtl/top/jloc_top_engine.sv",
+      "rtl/top/jloc_top_intervals.sv",
+      "rtl/top/jloc_top_dispatch.sv",
+      "rtl/top/jloc_top_sample_fifo.sv",
+      "rtl/top/jloc_top_sample.sv",
+      "rtl/top/jloc_top_reorder.sv",
+      "rtl/top/jloc_top.sv",
       "macros/fakeram7_64x256.v",
       "macros/fakeram7_64x28.v",
       "macros/fakeregfile_128x64.v",
       "macros/fakeregfile_64x64.v",
-      "build/eco1/src/tb/jloc_tb_pkg.sv",
-      "build/eco1/src/tb/jloc_tb_line_fabric.sv",
-      "build/eco1/src/tb/jloc_tb_sample_fabric.sv",
-      "build/eco1/src/tb/jloc_tb_interval_source.sv",
-      "build/eco1/src/tb/jloc_tb_position_sink.sv",
-      "build/eco1/src/tb/jloc_tb_ring.sv",
-      "build/eco1/src/tb/jloc_tb.sv"
+      "build/src/tb/jloc_tb_pkg.sv",
+      "build/src/tb/jloc_tb_line_fabric.sv",
+      "build/src/tb/jloc_tb_sample_fabric.sv",
+      "build/src/tb/jloc_tb_interval_source.sv",
+      "build/src/tb/jloc_tb_position_sink.sv",
+      "build/src/tb/jloc_tb_ring.sv",
+      "build/src/tb/jloc_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -1,10 +1,9 @@
-# Release 2.0: the 1.0 GHz grade of release 1.1, in release 1.0's outlines and with the top's ports
-# where they are. Sources are release 1.1's (the release RTL with the ECO patches, as flow/eco1.mk
-# patches it). The grade has its own constraints (constraints/1ghz/), its own stage scripts by
+# The 1.0 GHz grade of the 800 MHz release, in the same outlines and with the top's ports where
+# they are, built from the same sources (flow/src.mk). The grade has its own constraints (constraints/1ghz/), its own stage scripts by
 # level (flow/walker_1ghz/, flow/top_1ghz/) and its own build folders; the 800 MHz flow is untouched.
 
 G1 = $(BUILD_DIR)/1ghz
-G1_SRC = $(ECO1_SRC)
+G1_SRC = $(SRC)
 G1_SDC_DIR = constraints/1ghz
 
 # Vt policy: synthesis maps to regular-threshold cells only, so that every flop, clock buffer and
@@ -228,7 +227,7 @@ g1-top-picture:
 ci-1ghz-walker: $(G1_WALKER)/equiv.ok $(G1_WALKER)/3_place.def
 	signoff run signoff/jloc_walker_1ghz.toml --early $(G1_WALKER)/3_place.def -j $(TOOL_THREADS) --out $(BUILD_DIR)/signoff/ci_1ghz_walker_early
 
-# hand-off views of the grade, written beside release 1.1's and read back in the same way
+# hand-off views of the grade, written beside the 800 MHz release's and read back in the same way
 G1_HANDOFF_VARS = WALKER=$(G1_WALKER) TOP=$(G1_TOP) HANDOFF=$(G1)/handoff KIT_VTS="$(G1_VTS)" \
 	WALKER_SDC=$(G1_WALKER_SDC) TOP_SDC=$(G1_TOP_SDC) HANDOFF_WALKER_VIEWS=flow/walker_1ghz/views.tcl \
 	HANDOFF_TOP_VIEWS=flow/top_1ghz/views.tcl HANDOFF_SDC_DIR=$(G1_SDC_DIR)

@@ -42,14 +42,14 @@ own-checks-1ghz:
 	status=0; \
 	$(MAKE) check-lef-pins-1ghz || { echo "own check failed: check-lef-pins-1ghz"; status=1; }; \
 	for target in four-state scan-shift netlist-mbist measure; do \
-	  $(MAKE) $(G1_CHECK_ENV) $(G1_MEASURE_ENV) $$target || { echo "own check failed: $$target (release 2.0)"; status=1; }; \
+	  $(MAKE) $(G1_CHECK_ENV) $(G1_MEASURE_ENV) $$target || { echo "own check failed: $$target (1.0 GHz grade)"; status=1; }; \
 	done; \
 	for target in check-power-period-1ghz measure-negative-1ghz; do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	exit $$status
 
-# walker pins against release 1.0's, where the top's wires meet them; release 1.0's walker abstract is built first
+# walker pins against the 800 MHz walker's, where the top's wires meet them; that abstract is built first
 # where a build of the grade alone lacks it
 # The negative moves one signal pin by two tracks, which must fail without a reason and pass with one.
 G1_LEF_PINS = $(G1_CHECKS)/lef_pins
@@ -94,11 +94,11 @@ measure-negative-1ghz:
 	grep '^FAIL  .*idle_1250ps.log: core clock .1.250. ns' $(G1_NEGATIVE)/period.log
 	$(MAKE) $(G1_CHECK_ENV) $(G1_MEASURE_ENV) measure-negative
 
-# top pins of the grade's hand-off abstract against release 1.1's, whose top is release 1.0's layout; both come from
+# top pins of the grade's hand-off abstract against the 800 MHz top's; both come from
 # make handoff, and a missing one fails. The negative moves one fabric pin by two tracks.
 G1_TOP_PINS = $(G1_CHECKS)/top_pins
 G1_TOP_LEF = $(G1)/handoff/jloc_top/jloc_top.lef
-G1_REFERENCE_TOP_LEF = $(ECO1)/handoff/jloc_top/jloc_top.lef
+G1_REFERENCE_TOP_LEF = $(HANDOFF)/jloc_top/jloc_top.lef
 top_pins = $(PYTHON) scripts/check_lef_pins.py --macro jloc_top --reference $(G1_REFERENCE_TOP_LEF) --lef $(1) \
 	--reasons flow/top_1ghz/moved_pins.txt
 .PHONY: check-top-pins-1ghz

@@ -25,7 +25,7 @@ $(HANDOFF)/%: TOOL_THREADS = $(HANDOFF_THREADS)
 # a stage of the flow.
 WALKER_FINAL = $(WALKER)/7_final.odb $(WALKER)/jloc_walker.v $(WALKER)/jloc_walker.def $(WALKER)/jloc_walker.gds
 TOP_FINAL = $(TOP)/7_final.odb $(TOP)/jloc_top.v $(TOP)/jloc_top.def $(TOP)/jloc_top.gds
-# each level's build folder: WALKER and TOP, which release 1.1's hand-off sets to its ECO builds
+# each level's build folder: WALKER and TOP
 handoff_build_jloc_walker = $(WALKER)
 handoff_build_jloc_top = $(TOP)
 
@@ -174,11 +174,10 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
 HANDOFF_READ_BACK = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_views.log $(HANDOFF_CHECKS)/$(level)_gds.log \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/$(level)_timing_$(mode).log))
 
-.PHONY: handoff-read-back handoff-negative-read-back handoff-1.0 handoff-negative-1.0
+.PHONY: handoff handoff-negative handoff-read-back handoff-negative-read-back
 # the views of the layouts that WALKER and TOP name, written into HANDOFF and read back;
-# make handoff (flow/eco1.mk) serves release 1.1 through it, and handoff-1.0 release 1.0
-handoff-1.0: handoff-read-back
-handoff-negative-1.0: handoff-negative-read-back
+handoff: handoff-read-back
+handoff-negative: handoff-negative-read-back
 handoff-read-back: $(HANDOFF_READ_BACK)
 	@echo "hand-off views of $(HANDOFF_LEVELS) in $(HANDOFF), each read back"
 

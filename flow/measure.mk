@@ -78,12 +78,12 @@ $(MEASURE)/sim/cells_%.v: $(MEASURE_CELL_MODELS)
 	awk '/^primitive/,/^endprimitive/ {next} {print}' $(filter %.v,$(filter-out %/empty.v,$^)) \
 		| sed -E 's/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$*/' > $@
 
-$(MEASURE)/sim/rtl.f: $(MEASURE_DESIGN) $(MEASURE_CELL_MODELS)
+$(MEASURE)/sim/rtl.f: $(MEASURE_DESIGN) $(MEASURE_CELL_MODELS) $(SRC)/files.f
 	@mkdir -p $(@D)
 	printf -- '-v %s\n' $(MEASURE_CELL_MODELS) > $@
 	printf '%s\n' $(MEASURE_RTL) $(MEASURE_BENCH) >> $@
 
-$(MEASURE)/sim/netlist.f: $(MEASURE_DESIGN) $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v
+$(MEASURE)/sim/netlist.f: $(MEASURE_DESIGN) $(SRC)/files.f $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v
 	printf -- '-v %s\n' $(MEASURE_CELL_MODELS) $(MEASURE)/sim/cells_L.v $(MEASURE)/sim/cells_SL.v > $@
 	printf '%s\n' scripts/power_window.sv $(MEASURE_TOP_NETLIST) $(MEASURE_WALKER_NETLIST) $(MEASURE_MACRO_MODELS) \
 		$(MEASURE_BENCH_ONLY) >> $@

@@ -35,6 +35,7 @@ function_check() {
 }
 
 step model-check make model-check
+step sources make src
 
 # both levels' function checks side by side
 start=$SECONDS

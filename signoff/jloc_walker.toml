@@ -141,8 +141,8 @@ reason = "snapshot registers hold still while the synchronized acknowledge says 
 
 [[crossing]]
 scheme = "static"
-from = ["u_node.index_base", "u_node.dollar_row"]
-to = ["u_control.index_base_q", "u_control.dollar_row_q"]
+from = ["u_node.index_base", "u_node.dollar_row", "u_node.miss_limit"]
+to = ["u_control.index_base_q", "u_control.dollar_row_q", "u_control.miss_limit_q"]
 reason = "configuration is written over the ring while the engine is off and the core copies it at the rise of walk_enable, which comes from the top through the enable synchronizer and its engine states many cycles after the write"
 
 # activity for power and IR from the workload run
