@@ -238,3 +238,17 @@ run again: 1,500 cells added and 4,000 nets rerouted. The third run above is the
 goals check fails on 4,080 rerouted nets, ``jloc_walker_eco1`` is SIGNOFF OPEN with that row in signoff/pending (FAIL
 with ``--release``), and ``jloc_top_eco1``'s levels check follows the walker's verdict. The passing runs of this record
 were judged against the raised bounds.
+
+The restored bounds were run again on 2026-12-25 in a checkout of commit 5336eb5 with an empty build folder, the
+lock beside it: ``make signoff-walker-eco1`` rebuilt release 1.0's walker and the ECO and ran the sign-off command,
+and ``signoff run signoff/jloc_top_eco1.toml --only levels`` followed on the rebuilt top.
+
+.. code-block:: text
+
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 4080 (at most 4000) [open: 4,080 nets rerouted against the bound of 4,000 ...]
+   PASS  record       56 of 56 items passed, 0 s
+   SIGNOFF OPEN jloc_walker_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+   OPEN  levels       0 of 1 items passed, 7 s
+           fail jloc_walker: build/signoff/jloc_walker_eco1/report.json says OPEN [open: ...]
