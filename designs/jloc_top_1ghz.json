@@ -79,7 +79,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/load"
     ],
     "seconds": 40,
     "plusargs": [

@@ -15,6 +15,7 @@ all: check model
 check:
 	$(PYTHON) jloc_ref.py --self-test
 	$(PYTHON) gen_cases.py --check
+	$(PYTHON) gen_load_cases.py --check
 
 model: fabric pipeline variants
 

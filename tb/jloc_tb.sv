@@ -292,6 +292,11 @@ module jloc_tb;
 
   task automatic assert_core_reset();
     @(negedge core_clk);
+    assert_core_reset_now();
+  endtask
+
+  // asserted at once, at any time in the cycle, as the reset pin allows
+  task automatic assert_core_reset_now();
     core_rst_n = 1'b0;
     line_rst_n = '0;
     sample_rst_n = 1'b0;
@@ -458,6 +463,18 @@ module jloc_tb;
   task automatic ring_broadcast(int address, logic [31:0] data);
     u_ring.frame_in[0] = frame(OP_BROADCAST, 0, address, data);
     ring_exchange(1);
+  endtask
+
+  // one frame and its reply: opcode, node, address, flag and the data bits in mask
+  task automatic check_reply(logic [47:0] sent, logic [31:0] data, logic [31:0] mask, bit flag);
+    logic [47:0] want;
+    logic [47:0] back;
+    u_ring.frame_in[0] = sent;
+    ring_exchange(1);
+    back = u_ring.frame_out[0];
+    want = {OP_REPLY, 2'b00, flag, 3'd0, sent[39:32], data};
+    if (((back ^ want) & {16'hffff, mask}) !== 48'h0)
+      fail($sformatf("frame 0x%h came back as 0x%h, expected 0x%h with data mask 0x%h", sent, back, want, mask));
   endtask
 
   // configuration of one case, written as one burst
@@ -871,7 +888,135 @@ module jloc_tb;
 
   // ---------------------------------------------------------------- runs
 
-  // Full load on a warm cache, with the stepping rate over a window in the middle
+  // full load on the texts of tests/load, each in turn in a case slot that run workload leaves free
+  localparam int LOAD_TEXTS = 6;
+  localparam int LOAD_SLOT = CASE_DR1;
+  localparam int LOAD_LEAD_CYCLES = 2000;
+  localparam int LOAD_WINDOW_CYCLES = 12000;
+
+  // sign-off goal in steps per 1,000 cycles, which every full-load window must meet
+  localparam int FULL_LOAD_STEPS = 3800;
+
+  function automatic void load_text(int c, string name);
+    string folder;
+    logic [63:0] params [6];
+    logic [511:0] index_file [MAX_BUCKETS];
+    logic [63:0] sample_file [MAX_SAMPLES];
+    logic [63:0] interval_file [MAX_INTERVALS];
+    logic [63:0] expect_file [MAX_POSITIONS];
+    int position;
+    int mismatches;
+    case_loaded[c] = 1'b0;
+    case_name[c] = name;
+    folder = {"tests/load/", name, "/"};
+    for (int i = 0; i < 6; i++) params[i] = 'x;
+    $readmemh({folder, "params.hex"}, params);
+    if ($isunknown(params[5])) begin
+      fail({"cannot read ", folder, "params.hex"});
+      return;
+    end
+    text_length[c] = params[0][34:0];
+    dollar_row[c] = params[1][34:0];
+    bucket_count[c] = int'(params[2]);
+    sample_count[c] = int'(params[3]);
+    interval_count[c] = int'(params[4]);
+    position_count[c] = int'(params[5]);
+    if (bucket_count[c] > MAX_BUCKETS || sample_count[c] > MAX_SAMPLES || interval_count[c] > MAX_INTERVALS
+        || position_count[c] > MAX_POSITIONS || bucket_count[c] < 1 || interval_count[c] < 1) begin
+      fail($sformatf("text %s does not fit the bench", name));
+      return;
+    end
+    for (int i = 0; i < MAX_BUCKETS; i++) index_file[i] = 'x;
+    for (int i = 0; i < MAX_SAMPLES; i++) sample_file[i] = 'x;
+    for (int i = 0; i < MAX_INTERVALS; i++) interval_file[i] = 'x;
+    for (int i = 0; i < MAX_POSITIONS; i++) expect_file[i] = 'x;
+    $readmemh({folder, "index.hex"}, index_file);
+    $readmemh({folder, "samples.hex"}, sample_file);
+    $readmemh({folder, "intervals.hex"}, interval_file);
+    $readmemh({folder, "expect.hex"}, expect_file);
+    if ($isunknown(index_file[bucket_count[c] - 1]) || $isunknown(sample_file[sample_count[c] - 1])
+        || $isunknown(interval_file[interval_count[c] - 1]) || $isunknown(expect_file[position_count[c] - 1])) begin
+      fail({"text files in ", folder, " are shorter than params.hex says"});
+      return;
+    end
+    for (int i = 0; i < MAX_BUCKETS; i++) index_mem[c][i] = index_file[i];
+    for (int i = 0; i < MAX_SAMPLES; i++) sample_mem[c][i] = sample_file[i];
+    for (int i = 0; i < MAX_INTERVALS; i++) interval_mem[c][i] = interval_file[i];
+    for (int i = 0; i < MAX_POSITIONS; i++) expect_mem[c][i] = expect_file[i];
+    case_loaded[c] = 1'b1;
+
+    // the bench walk must give the generated positions
+    position = 0;
+    mismatches = 0;
+    for (int i = 0; i < interval_count[c]; i++) begin
+      logic [63:0] ivl;
+      ivl = interval_mem[c][i];
+      for (int r = 0; r < ivl[46:35]; r++) begin
+        logic [63:0] word;
+        word = result_word(walk(c, ivl[34:0] + 35'(r)), ivl[62:47]);
+        if (position >= position_count[c] || word !== expect_mem[c][position]) mismatches++;
+        position++;
+      end
+    end
+    if (position != position_count[c] || mismatches != 0)
+      fail($sformatf("text %s: bench walk disagrees with expect.hex (%0d rows, %0d mismatches)", name, position, mismatches));
+    note($sformatf("text %s loaded: %0d rows, %0d buckets, %0d intervals, %0d positions", name, text_length[c] + 1,
+                   bucket_count[c], interval_count[c], position_count[c]));
+  endfunction
+
+  // Steps per 1,000 cycles on one text: every bucket into every walker's cache, then the text's
+  // intervals back to back, with the window from 2,000 cycles in
+  task automatic load_window(string name, output longint unsigned rate);
+    longint unsigned start_cycle;
+    longint unsigned end_cycle;
+    longint unsigned steps;
+    longint unsigned misses;
+    int c;
+    c = LOAD_SLOT;
+    phase = {"load ", name};
+    set_enable(1'b0);
+    wait_engine_off(4000);
+    load_text(c, name);
+    rate = 0;
+    if (!case_loaded[c]) return;
+    allow_regions(5'(1 << c));
+    configure(c);
+    set_enable(1'b1);
+
+    // fills come fast while the caches warm, since a warm-up walk may miss on many buckets in turn
+    line_latency(20, 20, 0);
+    for (int b = 0; b < bucket_count[c]; b++) begin
+      if (35'(b * 64 + 11) > text_length[c]) fail($sformatf("text %s: bucket %0d has no rows 8 to 11", name, b));
+      queue_rows(c, 35'(b * 64 + 8), 4, 16'(b), cycle + 12 * b);
+    end
+    wait_drained(20000);
+    line_latency(200, 200, 0);
+    queue_case(c, 0);
+    wait_cycles(LOAD_LEAD_CYCLES);
+    start_cycle = cycle;
+    read_counters();
+    window_walker = walker_counter;
+    wait_until_cycle(start_cycle + LOAD_WINDOW_CYCLES);
+    end_cycle = cycle;
+    read_counters();
+    steps = 0;
+    misses = 0;
+    for (int k = 0; k < 4; k++) begin
+      steps += delta(walker_counter[k][1], window_walker[k][1]) + delta(walker_counter[k][8], window_walker[k][8]);
+      misses += delta(walker_counter[k][3], window_walker[k][3]);
+    end
+    rate = steps * 1000 / (end_cycle - start_cycle);
+    if (misses != 0) fail($sformatf("%0d cache misses inside the full-load window of text %s", misses, name));
+    if (rate < FULL_LOAD_STEPS)
+      fail($sformatf("text %s gives %0d steps per 1,000 cycles at full load, below %0d", name, rate, FULL_LOAD_STEPS));
+    // with more rows left than the reorder buffer holds, the dispatcher was still busy
+    if (expected_position.size() <= 256) fail($sformatf("text %s ran out of rows inside its window", name));
+    $display("FIGURE %s_steps_per_kcycle %0d", name, rate);
+    wait_drained(60000);
+  endtask
+
+  // Full load on a warm cache, with the stepping rate over a window in the middle, then on
+  // generated texts; the full-load figure is the lowest of all windows
   task automatic run_workload();
     longint unsigned start_cycle;
     longint unsigned end_cycle;
@@ -881,7 +1026,10 @@ module jloc_tb;
     longint unsigned lf_steps;
     longint unsigned positions;
     longint unsigned misses;
-    watchdog_cycles = 200000;
+    longint unsigned rate;
+    longint unsigned lowest;
+    string lowest_name;
+    watchdog_cycles = 320000;
     power_up(1'b0);
     phase = "setup";
     configure(CASE_MAIN);
@@ -931,10 +1079,29 @@ module jloc_tb;
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", end_ns);
     $display("FIGURE window_cycles %0d", end_cycle - start_cycle);
-    $display("FIGURE lf_steps_per_kcycle %0d", steps * 1000 / (end_cycle - start_cycle));
+    $display("FIGURE main_steps_per_kcycle %0d", steps * 1000 / (end_cycle - start_cycle));
     $display("FIGURE lf_only_steps_per_kcycle %0d", lf_steps * 1000 / (end_cycle - start_cycle));
     $display("FIGURE positions_per_kcycle %0d", positions * 1000 / (end_cycle - start_cycle));
+    lowest = steps * 1000 / (end_cycle - start_cycle);
+    lowest_name = "main";
+    if (lowest < FULL_LOAD_STEPS)
+      fail($sformatf("case main gives %0d steps per 1,000 cycles at full load, below %0d", lowest, FULL_LOAD_STEPS));
     wait_drained(120000);
+    phase = "main end";
+    check_counters();
+    check_link_credits();
+
+    for (int t = 1; t <= LOAD_TEXTS; t++) begin
+      string name;
+      name = $sformatf("text%0d", t);
+      load_window(name, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_name = name;
+      end
+    end
+    $display("FIGURE lf_steps_per_kcycle %0d", lowest);
+    note($sformatf("lowest full-load window: %s", lowest_name));
     phase = "end";
     check_counters();
     check_link_credits();
@@ -1068,6 +1235,23 @@ module jloc_tb;
     if (data !== text_length[CASE_MAIN][31:0]) fail($sformatf("TEXT_LENGTH_LO reads 0x%h during core reset", data));
     ring_read(3, 8'h08, data, flag);
     if (data !== 32'(case_line_base[CASE_MAIN])) fail($sformatf("INDEX_BASE reads 0x%h during core reset", data));
+
+    // Only a counter read carries the reset flag. STATUS, configuration registers and
+    // unimplemented addresses answer as usual, and a write is acknowledged with its data.
+    // STATUS leaves snapshot ready open, and the walker's also its sweeping bit. The limit
+    // of 5 is written back to 0 because the run enables the engine later.
+    phase = "replies in core reset";
+    wait_until_cycle(core_assert_cycle + 200);
+    check_reply(frame(OP_READ, 0, 8'h10, 32'h0), 32'h0, '1, 1'b1);
+    check_reply(frame(OP_READ, 0, 8'h01, 32'h0), 32'h1, 32'hffff_ffdf, 1'b0);
+    check_reply(frame(OP_READ, 0, 8'h02, 32'h0), text_length[CASE_MAIN][31:0], '1, 1'b0);
+    check_reply(frame(OP_READ, 0, 8'h30, 32'h0), 32'h0, '1, 1'b0);
+    check_reply(frame(OP_READ, 2, 8'h11, 32'h0), 32'h0, '1, 1'b1);
+    check_reply(frame(OP_READ, 2, 8'h01, 32'h0), 32'h1, 32'hffff_ffdb, 1'b0);
+    check_reply(frame(OP_READ, 2, 8'h08, 32'h0), 32'(case_line_base[CASE_MAIN]), '1, 1'b0);
+    check_reply(frame(OP_READ, 2, 8'h3b, 32'h0), 32'h0, '1, 1'b0);
+    check_reply(frame(OP_WRITE, 1, 8'h0b, 32'h5), 32'h5, '1, 1'b0);
+    check_reply(frame(OP_WRITE, 1, 8'h0b, 32'h0), 32'h0, '1, 1'b0);
 
     // SNAPSHOT to every node inside the reset and again across its release. Their outcome is
     // free, but they are acknowledged, and the first snapshot after the reset must complete.
@@ -1707,6 +1891,103 @@ module jloc_tb;
     check_link_credits();
   endtask
 
+  // Counter reads across the start of a core reset. The flag reaches the ring through a
+  // synchronizer, so it may come up to 3 ring cycles late at the assertion and stay up to 3 ring
+  // cycles after the release; one more cycle covers the reset stages on core_clk.
+  localparam int STRADDLE_RESETS = 16;
+  localparam int STRADDLE_LEAD = 6;
+  localparam int STRADDLE_TAIL = 10;
+  localparam int FLAG_LAG = 4;
+
+  // Traffic, a snapshot with the engine quiet, then reads of counter 0x10 of nodes 0 and 1 in
+  // turn, one frame per ring cycle, with a core reset alone asserted among them. Each trial moves
+  // the assertion by a sixteenth of a ring cycle and swaps the node read first.
+  task automatic straddle_reset(int trial);
+    int hold;
+    int frames;
+    int first_node;
+    int tries;
+    bit ready;
+    bit bad;
+    realtime phase_ns;
+    realtime first_ns;
+    realtime assert_ns;
+    realtime release_ns;
+    logic [31:0] old_value [2];
+    int state [2];
+    string replies [2];
+
+    for (int i = 0; i <= trial % 3; i++) queue_rows(CASE_MAIN, 35'(64 * trial + 256 * i), 16, 16'h9000 + 16'(trial), 0);
+    wait_drained(20000);
+    ring_broadcast(8'h0f, 32'h1);
+    tries = 0;
+    do begin
+      burst_node[0] = 0; burst_address[0] = 8'h01;
+      burst_node[1] = 1; burst_address[1] = 8'h01;
+      ring_read_burst(2);
+      ready = burst_data[0][5] && burst_data[1][5];
+      tries++;
+    end while (!ready && tries < 40);
+    if (!ready) fail("snapshot never became ready on nodes 0 and 1");
+
+    hold = 200 + (37 * trial) % 101;
+    frames = STRADDLE_LEAD + int'($ceil((hold + 17) * core_period_ns / ring_period_ns)) + STRADDLE_TAIL;
+    first_node = trial % 2;
+    phase_ns = ring_period_ns * (trial % 16) / 16.0;
+    for (int i = 0; i < frames; i++) u_ring.frame_in[i] = frame(OP_READ, (first_node + i) % 2, 8'h10, 32'h0);
+    fork
+      ring_exchange(frames);
+      begin
+        @(negedge ring_clk);
+        first_ns = $realtime;
+        repeat (STRADDLE_LEAD - 1) @(negedge ring_clk);
+        #(phase_ns);
+        assert_core_reset_now();
+        assert_ns = $realtime;
+        wait_cycles(hold);
+        release_core_reset();
+        release_ns = core_release_ns;
+      end
+    join
+
+    // Frame i is driven at a falling edge, taken by the pin register at the next rising edge and
+    // answered by node n at the (n + 1)-th rising edge after that.
+    old_value = '{default: '0};
+    state = '{default: 0};
+    replies = '{default: ""};
+    bad = 1'b0;
+    for (int i = 0; i < frames; i++) begin
+      int n;
+      realtime at_ns;
+      logic [31:0] data;
+      bit flag;
+      n = (first_node + i) % 2;
+      at_ns = first_ns + (i + 1.5 + n) * ring_period_ns;
+      data = u_ring.frame_out[i][31:0];
+      flag = u_ring.frame_out[i][43];
+      replies[n] = {replies[n], flag ? $sformatf(" %0dF", data) : $sformatf(" %0d", data)};
+      if (i < 2) begin
+        old_value[n] = data;
+        if (data == 32'h0 || flag) bad = 1'b1;
+      end else if (at_ns < assert_ns) begin
+        if (data !== old_value[n] || flag) bad = 1'b1;
+      end else if (at_ns < release_ns) begin
+        if (state[n] == 0 && data === old_value[n] && !flag && at_ns < assert_ns + FLAG_LAG * ring_period_ns) continue;
+        if (data !== 32'h0 || !flag) bad = 1'b1;
+        state[n] = 1;
+      end else begin
+        if (state[n] == 0) bad = 1'b1;
+        if (state[n] == 1 && data === 32'h0 && flag && at_ns < release_ns + FLAG_LAG * ring_period_ns) continue;
+        if (data !== 32'h0 || flag) bad = 1'b1;
+        state[n] = 2;
+      end
+    end
+    if (old_value[0] === old_value[1]) bad = 1'b1;
+    if (bad || state[0] != 2 || state[1] != 2)
+      fail($sformatf("trial %0d, reset %0.2f ns after a ring edge for %0d cycles: node 0 read%s, node 1 read%s (F: flag)",
+                     trial, phase_ns, hold, replies[0], replies[1]));
+  endtask
+
   // Core resets alone: staggered partners, exact credits, mid-traffic, two in quick succession, after idle
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1853,6 +2134,15 @@ module jloc_tb;
     note($sformatf("%0d walker and %0d sample requests after the core reset, bench epoch %0d", requests, sample_requests,
                    expected_epoch));
     if (requests == 0 || sample_requests == 0) fail("no request was sent after the core reset");
+    check_counters();
+    check_link_credits();
+
+    // counter reads across the start of core resets at every phase of the ring clock
+    phase = "reads across a reset";
+    line_latency(20, 20, 0);
+    u_sample.latency_min = 20;
+    u_sample.latency_max = 20;
+    for (int trial = 0; trial < STRADDLE_RESETS; trial++) straddle_reset(trial);
     phase = "end";
     check_counters();
     check_link_credits();
