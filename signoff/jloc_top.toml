@@ -145,10 +145,16 @@ from = ["u_node.enable", "u_node.snapshot_request", "u_node.snapshot_ack", "u_no
 reason = "engine enable, snapshot handshake and status bits, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_reset_n"]
+to = ["u_node.u_ring_reset_sync"]
+reason = "the node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_node.snapshot"]
 to = ["u_node.u_stage.out_data"]
-reason = "snapshot registers hold still while the synchronized acknowledge says they are ready"
+reason = "snapshot registers change only at a snapshot take, which needs the core out of reset and comes while the ring sees ready low, at the first core edge after a core reset release, one edge before the core-in-reset status bit falls, so that the ring still sees the reset and replies 0 with the flag, and while the core reset and the core copy of the ring reset are both asserted, which no ring read meets"
 
 [[crossing]]
 scheme = "qualified"

@@ -134,10 +134,16 @@ from = ["u_node.status_core"]
 reason = "core status bits are levels, registered on the ungated core clock and read by the ring through a two-flop synchronizer each"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n_q"]
+to = ["u_node.u_ring_reset_sync"]
+reason = "the node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_node.snapshot"]
 to = ["u_node.u_stage.out_data"]
-reason = "snapshot registers hold still while the synchronized acknowledge says the snapshot is ready, and the ring reads them only then"
+reason = "snapshot registers change only at a snapshot take, which needs the core out of reset and comes while the ring sees ready low, at the first core edge after a core reset release, the edge at which the core-in-reset status bit falls, so that the ring still sees the reset and replies 0 with the flag, and while the core reset and the core copy of the ring reset are both asserted, which no ring read meets"
 
 [[crossing]]
 scheme = "static"

@@ -1,7 +1,9 @@
 // Register ring stage: decodes a frame for this node and registers the frame it passes on.
 // A read or write whose node field is zero belongs to this node and leaves as a
 // reply. Other reads and writes leave with the node field one lower, and replies
-// and broadcasts pass unchanged. The node's registers answer through access_*.
+// and broadcasts pass unchanged. The node's registers answer through access_*, and
+// reset_flag is the node's flag for a read of the addressed register. A write's reply
+// carries the flag clear.
 module jloc_ring_stage
   import jloc_pkg::*;
 (
@@ -49,7 +51,7 @@ module jloc_ring_stage
     end else begin
       out_valid <= in_valid;
       if (local_access) begin
-        out_data <= {RING_REPLY, 2'b00, reset_flag, 3'd0, address, is_read ? read_data : data};
+        out_data <= {RING_REPLY, 2'b00, is_read & reset_flag, 3'd0, address, is_read ? read_data : data};
       end else if (in_valid && addressed) begin
         out_data <= {opcode, in_data[45:43], node - 3'd1, address, data};
       end else if (in_valid) begin

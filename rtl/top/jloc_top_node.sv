@@ -3,7 +3,8 @@
 // register stage. Counters run in the core domain and are copied into snapshot
 // registers through the same toggle handshake as in the walker nodes. The core status and the request
 // synchronizer run on the free core clock, and the counters, their snapshot and the acknowledge behind the
-// node's region gate, which the event strobes and an open request keep open.
+// node's region gate, which the event strobes and an open request keep open. A core reset alone keeps the
+// snapshot registers and the handshake until its release.
 module jloc_top_node
   import jloc_pkg::*;
 (
@@ -41,6 +42,7 @@ module jloc_top_node
   logic [31:0] access_data;
   logic [31:0] read_data;
   logic        core_in_reset;
+  logic        reset_flag;
 
   jloc_ring_stage u_stage (
     .ring_clk       (ring_clk),
@@ -51,7 +53,7 @@ module jloc_top_node
     .access_address (access_address),
     .access_data    (access_data),
     .read_data      (read_data),
-    .reset_flag     (core_in_reset),
+    .reset_flag     (reset_flag),
     .out_valid      (ring_out_valid),
     .out_data       (ring_out_data)
   );
@@ -127,22 +129,54 @@ module jloc_top_node
 
   assign core_in_reset = status_ring[0];
 
+  // ring reset, core copy
+  logic ring_rst_core_n;
+
+  jloc_sync u_ring_reset_sync (
+    .clk   (core_free_clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_core_n)
+  );
+
+  // core reset release
+  logic core_reset_q;
+  logic snapshot_clear;
+
+  always_ff @(posedge core_free_clk) begin
+    if (!core_rst_n) begin
+      core_reset_q <= 1'b1;
+    end else begin
+      core_reset_q <= 1'b0;
+    end
+  end
+
+  // The ring reads the snapshot registers until the synchronized status shows a core reset, so a core
+  // reset alone clears them only at the first edge after its release, one edge before the status bit
+  // falls. With the ring copy also in reset, as at power-up, they clear at once.
+  assign snapshot_clear = core_rst_n ? core_reset_q : !ring_rst_core_n;
+
   // snapshot request, core side
+  // The handshake is reset with the ring, so that the acknowledge and the ready bit hold through a core
+  // reset alone.
   logic snapshot_request_core;
   logic snapshot_take;
 
   jloc_sync u_request_sync (
     .clk   (core_free_clk),
-    .rst_n (core_rst_n),
+    .rst_n (ring_rst_core_n),
     .d     (snapshot_request),
     .q     (snapshot_request_core)
   );
 
-  assign snapshot_take = snapshot_request_core != snapshot_ack;
-  assign snapshot_busy = snapshot_take;
+  assign snapshot_take = core_rst_n & (snapshot_request_core != snapshot_ack);
+
+  // The region gate's own reset term ends one edge too early for the clear, so the busy output holds
+  // it open for that edge.
+  assign snapshot_busy = snapshot_take | core_reset_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!ring_rst_core_n) begin
       snapshot_ack <= 1'b0;
     end else if (snapshot_take) begin
       snapshot_ack <= ~snapshot_ack;
@@ -163,7 +197,7 @@ module jloc_top_node
     end
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (snapshot_clear) begin
         snapshot[i] <= '0;
       end else if (snapshot_take) begin
         snapshot[i] <= counter[i];
@@ -178,6 +212,7 @@ module jloc_top_node
 
   assign counter_index = access_address[3:0];
   assign counter_read = (access_address[7:4] == ADDR_COUNTERS[7:4]) & (counter_index < 4'(COUNTERS));
+  assign reset_flag = counter_read & core_in_reset;
   always_comb begin
     counter_value = '0;
     for (int i = 0; i < COUNTERS; i++) begin

@@ -1,9 +1,9 @@
-// Scheduler for W0 and the per-slot walk state.
-// Each cycle W0 takes a new walk from the input buffer into a free slot, or
-// else the next ready slot after the last one picked (round robin). W0 stays
-// empty while the first fill register holds a fill and during the tag sweep.
-// W5 sets a slot ready, parks it on a miss entry or frees it, and an accepted
-// fill wakes every slot parked on its entry and marks it for a replay.
+// W0 scheduler and the per-slot walk state. Free slots are handed out in
+// circular order after the newest walk, so that the slots read on from there
+// are in arrival order, and W0 takes a new walk first, then a walk woken for
+// its replay, then the oldest ready walk. Every fourth ready pick goes round
+// robin over all ready walks instead, so that no walk is passed over for good.
+// W0 stays empty while the first fill register holds a fill and during the tag sweep.
 module jloc_walker_scheduler
   import jloc_pkg::*;
 (
@@ -29,21 +29,32 @@ module jloc_walker_scheduler
   output logic               live
 );
 
+  localparam int TURN_W = 2;
+
   logic [CONTEXTS-1:0] ready_q;
   logic [CONTEXTS-1:0] free_q;
   logic [CONTEXTS-1:0] parked_q;
   logic [CONTEXTS-1:0] replay_q;
   logic [ENTRY_W-1:0]  park_entry_q [CONTEXTS];
+  logic [SLOT_W-1:0]   newest_q;
   logic [SLOT_W-1:0]   last_q;
+  logic [TURN_W-1:0]   turn_q;
+  logic [SLOT_W-1:0]   start_q;
+  logic                replay_turn_q;
 
-  logic [CONTEXTS-1:0] upper_mask;
+  logic [CONTEXTS-1:0] ready_mask;
+  logic [CONTEXTS-1:0] free_mask;
   logic [CONTEXTS-1:0] upper_ready;
-  logic [SLOT_W-1:0]   upper_pick;
-  logic [SLOT_W-1:0]   lower_pick;
+  logic [CONTEXTS-1:0] upper_free;
   logic [SLOT_W-1:0]   ready_pick;
   logic [SLOT_W-1:0]   free_pick;
+  logic                fair_turn;
+  logic                fair_next;
   logic                take_new;
   logic                take_ready;
+  logic [SLOT_W-1:0]   newest_next;
+  logic [SLOT_W-1:0]   last_next;
+  logic [TURN_W-1:0]   turn_next;
   logic [CONTEXTS-1:0] pick_onehot;
   logic [CONTEXTS-1:0] alloc_onehot;
   logic [CONTEXTS-1:0] w5_onehot;
@@ -78,26 +89,57 @@ module jloc_walker_scheduler
     first_set = {group, position};
   endfunction
 
-  // round robin over the ready vector
+  // circular picks
+  // The start slot and the replay turn are loaded a cycle ahead, so the pick
+  // path still begins at registers. The replay turn may be a cycle stale, which
+  // costs order only, because the pick then falls back to the lowest ready slot.
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
-      upper_mask[i] = SLOT_W'(i) > last_q;
+      ready_mask[i] = SLOT_W'(i) > start_q;
+      free_mask[i] = SLOT_W'(i) > newest_q;
     end
   end
 
-  assign upper_ready = ready_q & upper_mask;
-  assign upper_pick = first_set(upper_ready);
-  assign lower_pick = first_set(ready_q);
-  assign ready_pick = (|upper_ready) ? upper_pick : lower_pick;
-  assign free_pick = first_set(free_q);
+  assign upper_ready = ready_q & (replay_turn_q ? replay_q : ready_mask);
+  assign ready_pick = (|upper_ready) ? first_set(upper_ready) : first_set(ready_q);
+  assign upper_free = free_q & free_mask;
+  assign free_pick = (|upper_free) ? first_set(upper_free) : first_set(free_q);
 
   // W0 choice
+  assign fair_turn = turn_q == '1;
   assign take_new = new_valid & (|free_q) & ~fill_hold & ~sweeping;
   assign take_ready = ~take_new & (|ready_q) & ~fill_hold & ~sweeping;
 
   assign w0_valid = take_new | take_ready;
   assign w0_new = take_new;
   assign w0_slot = take_new ? free_pick : ready_pick;
+
+  // turns and pointers
+  // A woken walk goes first because its replay frees the entry that older
+  // walks may be retrying for. The round-robin pointer moves on fair turns only,
+  // so a ready walk is reached within 128 of them.
+  assign newest_next = take_new ? free_pick : newest_q;
+  assign last_next = (take_ready & fair_turn) ? ready_pick : last_q;
+  assign turn_next = take_ready ? turn_q + TURN_W'(1) : turn_q;
+  assign fair_next = turn_next == '1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_q <= '1;
+      last_q <= '0;
+      turn_q <= '0;
+      start_q <= '1;
+      replay_turn_q <= 1'b0;
+    end else begin
+      newest_q <= newest_next;
+      last_q <= last_next;
+      turn_q <= turn_next;
+      replay_turn_q <= ~fair_next & (|(ready_q & replay_q));
+      if (w0_valid) begin
+        start_q <= fair_next ? last_next : newest_next;
+      end
+    end
+  end
 
   // slot updates
   always_comb begin
@@ -119,15 +161,11 @@ module jloc_walker_scheduler
       free_q <= '1;
       parked_q <= '0;
       replay_q <= '0;
-      last_q <= '0;
     end else begin
       ready_q <= (ready_q & ~pick_onehot) | set_ready | wake;
       free_q <= (free_q & ~alloc_onehot) | set_free;
       parked_q <= (parked_q & ~wake) | set_park;
       replay_q <= (replay_q & ~w5_onehot) | wake;
-      if (take_ready) begin
-        last_q <= ready_pick;
-      end
     end
   end
 
