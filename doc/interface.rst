@@ -715,8 +715,9 @@ by both sides, since the partners share the reset.
    * - both (power-up)
      - every register of both domains to its reset value, configuration to 0, engine OFF, epoch cleared (its value after the release is given under Epoch)
    * - core alone
-     - clears every walk, queue entry, credit counter, counter and snapshot register of the core domain, engine to OFF, epoch
-       toggled at the release, then the quiet window and the credit restart. Rows in flight are lost and produce no position,
+     - clears every walk, queue entry, credit counter and counter of the core domain, engine to OFF, epoch toggled at the
+       release, and the snapshot registers at the first core edge after the release, so that they hold the last snapshot
+       until the ring sees the reset and the snapshot handshake stays as it was, then the quiet window and the credit restart. Rows in flight are lost and produce no position,
        and the first row after the release gets sequence number 0.
        The ring registers keep their values, so if ``CONTROL`` bit 0 is still 1 the engine goes to RUN again after the release
    * - ring alone
@@ -897,7 +898,8 @@ Ring
      - outcome
    * - a read of a core counter while that node's core is in reset
      - reply with data 0 and the reset flag (bit 43) set. ``STATUS`` bit 0 reads 1. A read in the first ring cycles after
-       the reset is asserted may still return the old snapshot value without the flag (see the last row)
+       the reset is asserted may still return the old snapshot value without the flag (see the last row), so every reply
+       is either that value without the flag or 0 with it
    * - a read of ``STATUS`` or a configuration register while the core is in reset
      - normal reply, reset flag clear
    * - a write to ``SNAPSHOT`` while the core is in reset

@@ -179,8 +179,8 @@ The walker is one pipeline around the context table.
    * - stage
      - work
    * - W0
-     - the scheduler picks a walk (new walk first, then a ready walk from the 128-bit ready vector in round-robin order),
-       clears its ready bit and reads its context entry
+     - the scheduler picks a walk (new walk first, then a walk woken for its replay, then the oldest ready walk, with
+       every fourth ready pick in round-robin order), clears its ready bit and reads its context entry
    * - W1
      - the row leaves the context SRAM, and the tag SRAM and both data SRAMs are read at the line index
    * - W2
@@ -201,6 +201,19 @@ A new walk from the dispatcher waits in a four-slot input buffer. It enters W0 d
 instead of the context SRAM, as soon as a context slot is free, and it takes priority over ready walks. Its W5 writes its
 context entry like any other step, so the context SRAM's one write port serves only the walk in W5. A walk credit stands for
 an input-buffer slot and is returned when the walk enters W0, so the dispatcher can never send more than the walker can hold.
+
+Positions leave in row order, so the reorder buffer drains only behind its oldest row, and a walker must serve its oldest
+walks first. With about 30 live walks in a round-robin pick, each walk gets one pass in about 30 cycles, so the oldest
+row's walk of up to 31 steps holds its reorder slot for about 1,000 cycles, the window fills and the walkers run dry. We
+therefore hand out free context slots in circular order after the newest walk, so that the slots read on from the newest
+one are the walks in arrival order, and the oldest ready walk is the first ready slot after it. The pick is the same
+two-level search as a round robin, started from a slot register that is loaded a cycle ahead, so it still begins at
+registers. A walk woken by a fill goes ahead of the oldest walk, because its replay frees the entry that older walks may
+be retrying for: a strict oldest-first pick let old walks that missed at the miss limit take every W0 cycle while the
+replays that would free the entry waited, and it hung. Every fourth ready pick goes round robin over all ready walks and
+only those picks move the round-robin pointer, so a walk that stays ready is picked within 128 such turns (512 ready
+picks), whether it waits for a sample credit, a miss entry or its replay. The age order is each walker's own and is lost
+for a walk that the allocation pointer laps, which costs order only.
 
 Miss handling
 ~~~~~~~~~~~~~
@@ -631,7 +644,9 @@ registers, the response pin register, the add, the reorder-buffer write and read
    256 - 19 = about 237 cycles for the fabric's sample round trip
 
 Longer walks lower the position rate through the step rate instead. A walk of S steps makes S + 1 passes through the
-pipeline, and each walker makes one pass per cycle, so four walkers at full load deliver 4 / (S + 1) positions per cycle.
+pipeline, and each walker makes one pass per cycle at full load, because the oldest walk goes first (Walker partition),
+so four walkers deliver 4 / (S + 1) positions per cycle. Over the bench's seven full-load windows the lowest is 3,997
+passes per 1,000 cycles for the four walkers (bench run workload).
 The testbench's memory model states its latency against these figures: the full-load run answers every line request
 after 200 cycles.
 
@@ -751,7 +766,8 @@ Top regions
        the quiet window, ``mem_s_rsp_valid`` at the pin or in its pin register
    * - ring node
      - the top's event counters, their snapshot registers and the snapshot acknowledge
-     - an event strobe, or its source one cycle ahead, or a snapshot request that has not been acknowledged
+     - an event strobe, or its source one cycle ahead, or a snapshot request that has not been acknowledged, or the
+       first cycle after a core reset release, in which the snapshot registers clear
 
 On the free-running ``core_clk`` stay the reset synchronizers and stages, the engine control (state, shadow
 configuration, epoch, quiet and credit wait), the pin registers of every valid and credit (``ivl_valid``,
