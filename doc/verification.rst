@@ -8,8 +8,9 @@ Testbench runs
 --------------
 
 The testbench drives ``jloc_top`` only through its ports, checks every position in order against the reference model and
-checks the link and credit rules of *Interface* in every run. ``make bench`` builds it and runs all eleven sign-off runs in
-both simulators, Verilator and the simulator of the flow. All eleven pass in both.
+checks the link and credit rules of *Interface* in every run. ``make bench`` builds it with the miss-limit runs applied
+(flow/src.mk) and runs the twelve sign-off runs and run ``miss_limit_resets`` in both simulators, Verilator and the
+simulator of the flow. All thirteen pass in both.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +20,12 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
      - main cases
      - covers
    * - ``+test=workload``
-     - full load on case main, a window of 12,000 cycles without a miss
-     - DR-3, DR-28
+     - full load on case main, a window of 12,000 cycles without a miss, then on the six texts of ``tests/load``, each
+       window at least 3,800 steps per 1,000 cycles
+     - DR-3, DR-28, the oldest-first pick
    * - ``+test=idle``
-     - MBIST from reset, ring registers, counter reads and ``SNAPSHOT`` writes during a core reset, snapshot of idle
+     - MBIST from reset, ring registers, counter reads and ``SNAPSHOT`` writes during a core reset, the reset flag on
+       counter reads alone (configuration, ``STATUS``, unimplemented reads and writes reply with it clear), snapshot of idle
        walkers, idle window, then an interval, dead-entry and old-epoch responses, credits of every kind and a ring
        snapshot in the first cycle after an idle stretch of over 5,000 cycles
      - DR-4, DR-22, DR-31, the wake-up rule
@@ -42,8 +45,9 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
      - DR-6
    * - ``+test=core_reset``
      - staggered releases, mid-traffic core reset, two resets 100 cycles apart, reset after idle, a power-up with the
-       ring reset released 200 ring cycles first, then a core reset alone
-     - DR-4, DR-5, DR-14, DR-16, DR-21
+       ring reset released 200 ring cycles first, then a core reset alone, then 16 core resets at phases a sixteenth of
+       a ring cycle apart with counter reads in every ring cycle (old value without the flag, then 0 with it)
+     - DR-4, DR-5, DR-14, DR-16, DR-21, snapshot across a core reset
    * - ``+test=ring_reset``
      - ring reset alone in mid-traffic, a read in the first ring cycle after it
      - DR-13, DR-20, DR-23
@@ -56,9 +60,14 @@ both simulators, Verilator and the simulator of the flow. All eleven pass in bot
    * - ``+test=mbist +mbist_fault=u_rob0``
      - a faulty top macro
      - MBIST result
+   * - ``+test=miss_limit``
+     - ``MISS_LIMIT`` of 1, 2, 23 and 0, changed limits, broadcast, a core reset keeping it and a ring reset clearing it
+       (``miss_limit_resets`` runs the reset parts alone)
+     - miss limit
 
-The workload run gives 3,822 steps per 1,000 cycles, counting every index bucket read as the sign-off goal of 3,800 does,
-and 3,590 LF steps alone (DR-28).
+The workload run gives 3,997 steps per 1,000 cycles, the lowest of its seven windows (4,001 on case main, 3,997 to 3,998
+on the six texts), counting every index bucket read as the sign-off goal of 3,800 does, and 3,759 LF steps alone on case
+main (DR-28). Release 1.1's round-robin pick gave 3,787 (text 6), and 3,822 on case main.
 
 Protocol models
 ---------------

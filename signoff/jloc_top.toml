@@ -145,10 +145,10 @@ from = ["u_node.enable", "u_node.snapshot_request", "u_node.snapshot_ack", "u_no
 reason = "engine enable, snapshot handshake and status bits, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["ring_reset_n"]
-to = ["u_node.u_ring_reset_sync"]
-reason = "the node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
+to = ["u_node.u_ring_reset_sync.stage1"]
+reason = "the ring node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
 
 [[crossing]]
 scheme = "qualified"

@@ -134,10 +134,10 @@ from = ["u_node.status_core"]
 reason = "core status bits are levels, registered on the ungated core clock and read by the ring through a two-flop synchronizer each"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["ring_rst_n_q"]
-to = ["u_node.u_ring_reset_sync"]
-reason = "the node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
+to = ["u_node.u_ring_reset_sync.stage1"]
+reason = "the ring node's core copy of the ring reset, through a two-flop synchronizer on the free core clock, resets the snapshot handshake, which a core reset alone leaves as it is"
 
 [[crossing]]
 scheme = "qualified"
