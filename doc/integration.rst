@@ -532,10 +532,10 @@ On the top's netlist of release 1.0, ``mbist_done`` rose 1,291 core cycles after
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the current release, 1.1, in ``build/eco1/handoff/jloc_top/`` from the ECO
-databases and the release top, without rerunning any stage of the flow. It writes the same views for the walker in
-``build/eco1/handoff/jloc_walker/``, but the walkers are already inside the top's, so the chip needs only the top's.
-``make handoff-1.0`` writes release 1.0's views in ``build/handoff/`` the same way. Every view is read back once by a tool
+``make handoff`` builds the views of the current release, 1.2, in ``build/handoff/jloc_top/`` from the final
+databases, without rerunning any stage of the flow, and those of its 1.0 GHz grade in ``build/1ghz/handoff/``. It writes
+the same views for the walker in ``build/handoff/jloc_walker/``, but the walkers are already inside the top's, so the
+chip needs only the top's. Every view is read back once by a tool
 that would consume it, and the target fails on any failed read. The read-back reports are in the ``check/`` folder
 beside the views. None of the views is committed.
 
@@ -587,15 +587,17 @@ ECO*).
 The 1.0 GHz grade
 -----------------
 
-Release 2.0 is the same block with the core clock at 1.0 GHz, for a memory fabric at 8.0 Gb/s divided by eight. It
-keeps release 1.0's outlines, pins, pin order, macro places, supply pins and keep-outs, so the chip's floorplan, grid
-hookup and routing take it without change, and only the views below differ from release 1.1's.
+The 1.0 GHz grade (release 2.1 of release 1.2's sources, release 2.0 of release 1.1's) is the same block with the core
+clock at 1.0 GHz, for a memory fabric at 8.0 Gb/s divided by eight. It keeps release 1.0's outlines, pins, pin order,
+macro places, supply pins and keep-outs, so the chip's floorplan, grid hookup and routing take it without change, and
+only the views below differ from the 800 MHz release's.
 
 - **Clock.** ``core_clk`` runs at 1.0 GHz in ``func`` and ``bist``, and ``ring_clk`` and the scan shift clock stay at
   100 MHz.
 - **Timing views.** Each grade has its own Liberty files. The grade's are written in ``build/1ghz/handoff/`` by
-  ``make handoff`` (target ``handoff-1ghz``), beside release 1.1's, with the same names. The abstract's pins are release
-  1.0's (``make check-lef-pins-1ghz`` compares them), so the LEF of either grade serves the chip's floorplan.
+  ``make handoff`` (target ``handoff-1ghz``), beside the 800 MHz release's, with the same names. The abstract's pins are
+  the 800 MHz walker's (``make check-lef-pins-1ghz`` compares them), so the LEF of either grade serves the chip's
+  floorplan.
 - **GDS and netlists.** Both levels are laid out anew, so the GDS, netlists and parasitics are the grade's own. The
   grade's cells include low- and super-low-threshold cells, whose implant layers the GDS carries, and spare gates.
 - **Fabric budgets.** The outside delays that the block allows its partners keep their share of the period: 400 ps
