@@ -42,6 +42,8 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 `1.0 GHz grade`_ top         GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  OPEN
 `1.0 GHz grade`_ clean wlk   GDS    +38.7 ps   0         +10.2 ps  1         0           4,193 um2  FAIL
 `1.0 GHz grade`_ clean top   GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  FAIL
+`release 1.2`_ walker        GDS    +102.2 ps  0         +10.1 ps  22        0           4,232 um2  PASS
+`release 1.2`_ top           GDS    +49.8 ps   0         +9.3 ps   37        0           7,112 um2  PASS
 ===========================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -64,6 +66,7 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 .. _release 1.0: 2026-12-23-release.rst
 .. _clean 1.1: 2026-12-24-release-1.1-clean.rst
 .. _1.0 GHz grade: 2026-12-24-grade-1ghz.rst
+.. _release 1.2: 2026-12-25-release-1.2.rst
 
 ``2026-12-22-walker-layout.png`` shows the walker of sign-off 3 to 6 on M2 to
 M6 (``make walker-picture``, from ``flow/walker/picture.py``).
@@ -96,3 +99,9 @@ recorded ones; the release bars admit no open item, so the listed bench runs mak
 global route's: 1 track on 1 gcell edge in the walker and 52 tracks on 36 edges at the top, none short of real tracks.
 ``2026-12-24-walker-layout-2.0.png`` and ``2026-12-24-top-layout-2.0.png`` show the grade (``make g1-walker-picture``,
 ``g1-top-picture``).
+The two release 1.2 rows give the recorded runs of the new run of commit 74e842c, with the lock beside the working
+checkout; overflow is the final global route's, 22 tracks on 20 gcell edges in the walker, one short of real tracks,
+and 37 tracks on 35 edges at the top, none short. The PASS of the release 1.1 walker rows was judged against ECO size
+bounds raised after the third run; against the bounds set before the first run the walker ECO is OPEN (runs record
+*Release 1.1 ECO*). ``2026-12-25-walker-layout-1.2.png`` and ``2026-12-25-top-layout-1.2.png`` show its layouts (``make
+walker-picture``, ``make top-picture``).
