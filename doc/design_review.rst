@@ -13,7 +13,7 @@ had no part in either, and DR-51 to DR-62 from a review of the 1.0 GHz grade's p
 grade) by a reviewer who had no part in it, made on the plan and the first trial layouts. Each row gives the failing case, its severity, the fix or the reason for none, and the runs that cover it with
 their outcome.
 
-Bench runs are named by their ``+test=`` argument, and each of the eleven sign-off runs passes in both simulators that the
+Bench runs are named by their ``+test=`` argument, and each of the twelve sign-off runs passes in both simulators that the
 bench script uses. Model runs are those of *Protocol models*, and the four-state runs are those of ``make four-state``
 (13 cases pass, 5 of which are negatives that must be caught). *Verification* lists every run with its result.
 
@@ -500,7 +500,8 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
      - The pin check compares the grade walker with the 800 MHz build, not release 1.0, and the top's ports are not
        compared.
      - minor, tests
-     - In a clean build the 800 MHz build is release 1.0. The top's pins are compared too.
+     - The reference is the 800 MHz walker of the same build, laid out with release 1.0's pin script and outline. The
+       top's pins are compared too.
      - ``make check-lef-pins-1ghz`` and its negative.
    * - DR-61
      - The test inputs' multicycle of 8 in the top's flow mode also reaches ring-clock captures, and the scan output

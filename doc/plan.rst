@@ -913,10 +913,11 @@ through every chain of the final netlists.
 1.0 GHz grade
 -------------
 
-Release 2.0 is a faster speed grade of release 1.1: the same function with the core clock at 1.0 GHz, one eighth of an
-8.0 Gb/s memory fabric. The ring and scan shift clocks stay at 100 MHz. Both levels are laid out anew from release 1.1's
-RTL in release 1.0's outlines (walker 137.16 x 110.16 um, top 616.6 x 196.3 um), with the top's ports, the macro places and
-the walker's pins where they were, so that chip integration can take the grade as a drop-in. Release 1.0 and 1.1 are
+The 1.0 GHz grade is a faster speed grade of the 800 MHz release, built from the same sources: release 2.1 of release
+1.2 (release 2.0 was that of release 1.1). It has the same function with the core clock at 1.0 GHz, one eighth of an
+8.0 Gb/s memory fabric. The ring and scan shift clocks stay at 100 MHz. Both levels are laid out anew from the same RTL
+in release 1.0's outlines (walker 137.16 x 110.16 um, top 616.6 x 196.3 um), with the top's ports, the macro places and
+the walker's pins where they were, so that chip integration can take the grade as a drop-in. The 800 MHz release is
 built and signed off as before, beside it. The grade has its own constraints (``constraints/1ghz``), stage scripts
 (``flow/walker_1ghz``, ``flow/top_1ghz``), make include (``flow/1ghz.mk``), build folders and sign-off configurations
 (``signoff/jloc_walker_1ghz.toml``, ``signoff/jloc_top_1ghz.toml``).
@@ -924,10 +925,11 @@ built and signed off as before, beside it. The grade has its own constraints (``
 RTL
 ~~~
 
-The grade uses release 1.1's RTL without change. The fixed timings stay: the miss-merge lookup and the allocate in one
+The grade uses the 800 MHz release's RTL without change. The fixed timings stay: the miss-merge lookup and the allocate in one
 cycle, so that back-to-back misses to one bucket merge, and a cache hit from context read to writeback in six cycles.
-The walker's placement at 1.0 ns meets setup with regular-threshold cells alone (+17.0 ps at SS with ideal clocks,
-before any low-threshold cell is allowed), so no path called for a pipeline change.
+The walker's placement at 1.0 ns met setup with regular-threshold cells alone on release 1.1's RTL (+17.0 ps at SS with
+ideal clocks, before any low-threshold cell is allowed), so no path called for a pipeline change, and release 2.1's
+walker signs off with +68.2 ps.
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~

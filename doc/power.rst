@@ -9,7 +9,10 @@ idle macros see no enable, and limits the static IR drop at 1.25 times full-load
 measure each of them and gives the figures of the current build.
 
 Every table below comes from the final layouts of release 1.0 (commit 2a928ca), measured by ``make own-checks`` in the
-clean checkout of the release run (runs record *Release 1.0*). Each table is written one row to a line,
+clean checkout of the release run (runs record *Release 1.0*). Release 1.2, whose walkers now step in every cycle of
+the full-load window, gives 21.901 mW of standard-cell power at full load, 1.895 mW (8.7%) idle and 9.465 mW (43.2%)
+with one walker busy, and 0.80% and 1.00% of drop on VDD and VSS at 1.25 times full load over both levels (runs record
+*Release 1.2*). Each table is written one row to a line,
 in the order in which the measurement prints its rows, so that a new log can be copied in directly.
 
 Windows of the testbench
