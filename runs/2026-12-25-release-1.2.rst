@@ -145,5 +145,6 @@ Not run
 -------
 
 A clean-checkout ``make signoff`` of release 1.2 and 2.1 together was not run; every run above is of the working
-checkout with an empty build folder made at the start of the work, the lock beside it. ``make handoff`` was not run on
-the 1.2 layouts either.
+checkout with an empty build folder made at the start of the work, the lock beside it. The hand-off views of the 1.2
+layouts were written and each read back without a failure (``make handoff-read-back``, the 800 MHz part of ``make
+handoff``); the grade's part, ``make handoff-1ghz``, was not run.
