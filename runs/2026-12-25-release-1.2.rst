@@ -110,7 +110,8 @@ register.
 1.0 GHz grade
 -------------
 
-Release 2.1 is the grade's flow (flow/1ghz.mk) on release 1.2's sources, run after the 800 MHz levels. Before the
+Release 2.1 is the grade's flow (flow/1ghz.mk) on release 1.2's sources, run after the 800 MHz levels. Its layouts
+are ``2026-12-25-walker-layout-2.1.png`` and ``2026-12-25-top-layout-2.1.png``. Before the
 whole top run, ``signoff run signoff/jloc_top_1ghz.toml --only slack,electrical`` on the flow's layout, whose own last
 repair read +1.9 ps, gave +19.7 ps of setup and +10.7 ps of hold, so no change was made. The recorded runs:
 

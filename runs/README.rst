@@ -44,6 +44,8 @@ record                       stage  WNS        TNS       hold      overflow  DRC
 `1.0 GHz grade`_ clean top   GDS    +17.1 ps   0         +7.9 ps   52        0           6,946 um2  FAIL
 `release 1.2`_ walker        GDS    +102.2 ps  0         +10.1 ps  22        0           4,232 um2  PASS
 `release 1.2`_ top           GDS    +49.8 ps   0         +9.3 ps   37        0           7,112 um2  PASS
+`release 1.2`_ grade wlk     GDS    +68.2 ps   0         +10.5 ps  18        0           4,342 um2  OPEN
+`release 1.2`_ grade top     GDS    +19.7 ps   0         +10.7 ps  33        0           7,090 um2  OPEN
 ===========================  =====  =========  ========  ========  ========  ==========  =========  =======
 
 .. _miss entries: 2026-12-22-mshr-entries.rst
@@ -104,4 +106,8 @@ checkout; overflow is the final global route's, 22 tracks on 20 gcell edges in t
 and 37 tracks on 35 edges at the top, none short. The PASS of the release 1.1 walker rows was judged against ECO size
 bounds raised after the third run; against the bounds set before the first run the walker ECO is OPEN (runs record
 *Release 1.1 ECO*). ``2026-12-25-walker-layout-1.2.png`` and ``2026-12-25-top-layout-1.2.png`` show its layouts (``make
-walker-picture``, ``make top-picture``).
+walker-picture``, ``make top-picture``). The two grade rows give release 2.1, the 1.0 GHz grade of the same sources,
+recorded in the same working checkout and open only on the two bench runs of signoff/pending and what needs them;
+overflow there is 18 tracks on 17 edges in the walker (one short of real tracks) and 33 on 33 at the top.
+``2026-12-25-walker-layout-2.1.png`` and ``2026-12-25-top-layout-2.1.png`` show its layouts (``make
+g1-walker-picture``, ``g1-top-picture``).
