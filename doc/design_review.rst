@@ -210,7 +210,7 @@ bench script uses. Model runs are those of *Protocol models*, and the four-state
    * - DR-23
      - The ring has no credits, so a frame sent in the first ring cycles after a ring reset is lost without a reply.
      - minor
-     - None in hardware. A ring master waits 4 ring cycles after the release.
+     - None in hardware. A ring master sends its first frame in the fifth ring cycle after the release.
      - Bench run ring_reset passes with a read in the first ring cycle after the release, which is dropped or answered
        correctly, and later frames taken.
    * - DR-24

@@ -256,7 +256,7 @@ We suggest this sequence. It is the one the testbench runs, except that the rele
 1. Start both clocks and hold both resets low, with ``scan_en`` and ``test_mode`` low. Set ``mbist_en`` now if a memory
    test is to run, and keep it low otherwise. The resets must overlap while both clocks run, so that the epoch is
    cleared. The testbench holds them together for 48 core cycles.
-2. Release ``ring_rst_n``. A ring master waits 4 ring cycles before its first frame.
+2. Release ``ring_rst_n``. A ring master sends its first frame in the fifth ring cycle after ``ring_rst_n`` rises.
 3. Release ``core_rst_n`` and its partners within 8 core cycles of each other. Releasing the ring first lets software
    write the configuration while the core is still in reset.
 4. Write the configuration by broadcast and set ``CONTROL`` bit 0 of node 0 (see Register ring below).
@@ -337,8 +337,10 @@ Counters are read from a snapshot. Software writes ``SNAPSHOT`` (0x0F) of a node
 node reads 1 and then reads the counters, which stay still until the next snapshot. The configuration registers are
 written only while ``CONTROL`` bit 0 is 0. The register map is in *Interface*, section Register ring.
 
-After ``ring_rst_n`` rises, frames in the first 3 ring cycles may be dropped, and frames from the fourth on are taken.
-That is why a ring master waits 4 ring cycles after the release. A frame lost this way gets no reply.
+After ``ring_rst_n`` rises, frames in the first 3 ring cycles may be dropped, and frames from the fourth on are taken. A
+frame lost this way gets no reply. The first frame that node 0 takes, in the third or fourth ring cycle, reads ``STATUS``
+bits [4:0] as 0 and gets no reset flag on a counter read. That is why a ring master sends its first frame in the fifth
+ring cycle.
 
 
 Clock gating seen from outside

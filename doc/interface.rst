@@ -780,15 +780,18 @@ Ports in and just after reset
    * - ``ring_in_*``, ``ring_out_*``
      - frames dropped, ``ring_out_valid`` low
      - frames in the first 3 ring cycles after ``ring_rst_n`` rises may be dropped without effect, frames from the fourth on
-       are taken. A frame in the first ring cycle after the top's synchronized ring reset releases is always dropped
+       are taken. A frame in the first ring cycle after the top's synchronized ring reset releases is always dropped.
+       The next frame, the first that node 0 takes, reads ``STATUS`` bits [4:0] as 0 and gets no reset flag on a counter
+       read, whatever the state of the core. It falls in the third or fourth ring cycle after ``ring_rst_n`` rises
    * - every walker input
      - ignored
      - ignored in the first cycle after the walker's own reset stage releases, ring frames included, on the clock of that
        reset
 
-A ring master therefore waits 4 ring cycles after ``ring_rst_n`` rises before it sends a frame. The three cycles cover the
-two-flop synchronizer and the asynchronous release, which can land on either side of a clock edge. The walker's extra reset
-stage makes its node leave reset one ring cycle after the top's, which is earlier than any frame the top takes can reach it.
+A ring master sends its first frame in the fifth ring cycle after ``ring_rst_n`` rises. The three cycles cover the two-flop
+synchronizer and the asynchronous release, which can land on either side of a clock edge, and the fourth covers node 0's
+first taken frame. The walker's extra reset stage makes its node leave reset one ring cycle after the top's, which is
+earlier than any frame the top takes can reach it.
 
 
 Where requests meet
@@ -899,7 +902,8 @@ Ring
    * - a read of a core counter while that node's core is in reset
      - reply with data 0 and the reset flag (bit 43) set. ``STATUS`` bit 0 reads 1. A read in the first ring cycles after
        the reset is asserted may still return the old snapshot value without the flag (see the last row), so every reply
-       is either that value without the flag or 0 with it
+       is either that value without the flag or 0 with it. The first frame that node 0 takes after a ring reset
+       release is the exception given in section Ports in and just after reset
    * - a read of ``STATUS`` or a configuration register while the core is in reset
      - normal reply, reset flag clear
    * - a write to ``SNAPSHOT`` while the core is in reset

@@ -110,3 +110,6 @@ Open points
   request credit (DR-32) is not run, since it breaks the fabric's response rule.
 - The five surviving mutants of the release run are reasoned, not shown, to be invisible at the ports.
 - No scan capture pattern is run, so the capture behaviour of the gates on ``scan_en`` (DR-33) is not exercised.
+- The first frame that node 0 takes after a ring reset release, which reads ``STATUS`` bits [4:0] as 0 and gets no reset
+  flag (*Interface*, section Ports in and just after reset), is not checked: no bench run reads ``STATUS`` or a counter
+  of node 0 in the third or fourth ring cycle after a ring reset release.
